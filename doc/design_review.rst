@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, in two rounds. Each finding was shown with a concrete failing case. The
+table gives the case, its severity, the fix now in the specification and the
+test or run that covers it. A bench run is named by its plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Every session resolves through one group whose bank also holds a
+       quarter of its members: that bank needs 1.25 reads per lookup and the
+       block runs at 800 lookups per 1000 cycles.
+     - Serious
+     - The crossbar combines requests for the same index into one read. The
+       specification states the bank-spread condition for distinct entries.
+     - ``test=shared``
+   * - R2
+     - Sustained four-level chains, or one bank collision with 10 walkers: a
+       lookup reaches the distributor with every walker busy while more are
+       in the session pipeline, one is lost and in-order commit deadlocks.
+     - Serious
+     - An eight-entry lookup queue with its own admission credits that cover
+       the session pipeline.
+     - ``test=deep``; lookup-queue overflow assertion
+   * - R3
+     - ``rst_n`` alone while a command crosses to the engine: the write was
+       acknowledged and is lost, or a queue with pointers in both domains
+       replays stale commands.
+     - Serious
+     - The queue lives in ``aclk`` and is cleared only by
+       ``s_axi_aresetn``. A command leaves it only when its write is done.
+       A ``clk`` reset reruns the command. Writes are idempotent. Each domain
+       registers the other's reset.
+     - ``test=resets``
+   * - R4
+     - ``rst_n`` falls in a cycle with ``req_valid`` and the ready register
+       high: the requester counts a transfer that the reset discards.
+     - Serious
+     - ``req_ready`` is the ready register ANDed with ``rst_n``, with both
+       pins side by side (79 ps port to port).
+     - ``test=resets``; the port-to-port path in every timing run
+   * - R5
+     - Software moves session S off record A and gives A to session T. A
+       lookup of S that read the old session record reads A after its
+       rewrite and leaves with T's tags. Back-pressure makes the window
+       unbounded.
+     - Serious
+     - A fence command whose status bit clears once every lookup admitted
+       before it has made its encapsulation read. Software waits for it.
+     - ``test=fence``
+   * - R6
+     - A mixed throughput figure lets one-level slack hide a two-level
+       shortfall, and W = 6 or a writes run with idle slots could pass.
+     - Serious
+     - Separate one-level and two-level figures with and without writes, a
+       goal on the walker count, and a goal on update slots used.
+     - ``test=workload``, ``test=writes``; the limits file's goals
+   * - R7
+     - A slot comes every four ``aclk`` cycles, and an update took four or
+       five writes of two cycles each, so every other slot went unused.
+     - Serious
+     - One command register holds table, index and go. The slave takes one
+       write per ``aclk`` cycle with queued responses.
+     - ``test=writes`` (``update_slots_per_kcycle``)
+   * - R8
+     - An encapsulation write needs two slots.
+     - Minor
+     - Stated in the specification. The writes run counts slots, not
+       writes.
+     - ``test=writes``
+   * - R9
+     - The kit's macro models OR the write data into the old word and ignore
+       the mask, so an update that clears bits passes unseen.
+     - Minor
+     - The project's own model of each macro replaces the word, and is used
+       in every simulation, netlist runs included.
+     - ``test=updates`` (clearing update, collector entry reused after 32
+       lookups)
+   * - R10
+     - B0's hold-buffer share must count A0's hold buffers, which the macros'
+       55 ps inputs and the shift paths already need.
+     - Minor
+     - A0's flow names its hold buffers so that they can be counted.
+     - B0's share script (not yet built)
+   * - R11
+     - Each adjacency column is 168 um tall, so the walker loop spans more
+       than the first plan said.
+     - Minor
+     - The plan bounds the distance from the crossbar's centre to any bank
+       pin at about 100 um.
+     - The walker-loop paths of the first placement's timing report
+   * - C1
+     - The limits file's 100,000 cells was read as relaxing the 50,000
+       estimate.
+     - None
+     - Left as it is: it is the size check's ceiling. The planned size is
+       tracked by the placed-cell count and the walker count.
+     - The placed-cell figure in the run records
+   * - C2
+     - B0 could not include a locked limits file of its own name or tighten
+       A0's hold uncertainty.
+     - None
+     - Left as it is: B0's configuration includes A0's limits and places
+       named clock entries ahead of the catch-all. Its constraints set the
+       100 ps transition limit.
+     - B0's configuration (not yet built)
+   * - S1
+     - A fence that does not wait for the command queue clears while an older
+       session update is still queued, so a lookup admitted after the fence
+       still reads the old encapsulation pointer after software has reused
+       the record.
+     - Serious
+     - The fence is a command in the queue. Its bit is set when the write is
+       taken, and it counts the lookups to wait for only when the engine
+       reaches it, after every earlier table write.
+     - ``test=fence`` (fence behind three encapsulation updates and a
+       session update)
+   * - S2
+     - Nested ECMP and LAG groups that select with the same hash function
+       send even hashes to one link and odd hashes to another, so half the
+       links carry nothing.
+     - Serious
+     - Each level rotates the hash by five bits before the multiply-shift
+       selection.
+     - ``test=nested``
+   * - S3
+     - ``aclk`` arrives 25 ps after ``clk`` at the ports. A crossing signed
+       off at zero hold slack with 5 ps uncertainty fails by 20 ps.
+     - Serious
+     - The integration notes limit the port skew to 20 ps, and the
+       constraints add it to the uncertainty of paths between the clocks.
+     - Every timing run of ``func``

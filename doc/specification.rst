@@ -1,0 +1,507 @@
+Resolver specification
+======================
+
+The resolver is the subscriber adjacency and rewrite resolver of a broadband
+network gateway. The gateway carries eight of them, one for each 400GbE
+pipeline. A resolver takes one lookup request per cycle, reads the request's
+session record, follows the record's next-hop chain through the adjacency
+table, reads the session's encapsulation record, and returns in request order
+a 320-bit result that carries a byte-aligned 32-byte header prefix. Software
+updates the three tables through an AXI4-Lite slave while lookups run.
+
+The block is one flat level, ``resolver``, in the ASAP7 kit at 1.1 GHz. It has
+about 50,000 placed cells and 22 SRAM macros in an L-shaped outline. Stepping
+A0 is signed off at the base figures, and stepping B0 is a hold and transition
+ECO on A0's routed database.
+
+The ports, registers, record formats and the outcome of colliding requests
+are given in the resolver interface document. This document gives the
+structure, the timing and the physical plan.
+
+Lookup path
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Memories
+     - Function
+   * - Request ingress
+     -
+     - Two-entry skid buffer on the request port. Issues one lookup per
+       cycle when it holds a collector credit and a lookup-queue credit and
+       the session port is not taken by an update. Allocates the collector
+       entries in order.
+   * - Session table
+     - 8 x fakeram7_2048x39
+     - 16K records. Index bits [13:11] select the macro. The address is
+       registered once near the macros, the outputs are gathered by a
+       registered 2:1 in each pair channel and then a registered 4:1.
+   * - Lookup queue
+     -
+     - Eight entries between the session read and the distributor. Its
+       credits cover every lookup from issue until it leaves the queue, so
+       none is lost while every walker is busy.
+   * - Distributor
+     -
+     - Gives the queue head, with its collector entry, next-hop pointer and
+       flow hash, to the lowest-numbered free walker. A walker that hands
+       over its result in the same cycle counts as free.
+   * - Walkers
+     -
+     - W walkers (12 as built, 10 to 16 allowed). Each follows one chain of
+       one to four levels and hands its result to its own one-entry
+       completion register.
+   * - Adjacency crossbar
+     -
+     - W x 4 request side with one round-robin arbiter for each bank, and a
+       4 x W response side. Requests for the same index are combined, so one
+       read answers every walker that asked for it.
+   * - Adjacency banks
+     - 4 x (2 x fakeram_256x64)
+     - 2K entries of 64 bits. Index bits [1:0] select the bank and bit [10]
+       the macro inside it. One read or one update write for each bank in
+       each cycle.
+   * - Collector
+     - 2 x fakeregfile_32x46
+     - 32-entry in-order buffer. One macro holds each entry's context,
+       written when its session record is read, and the other its result,
+       written by the completion arbiter, oldest entry first. Commits in
+       order.
+   * - Rewrite
+     - 4 x fakeram7_256x256
+     - Reads the encapsulation record (2K records of 128 bits, two for each
+       256-bit word), merges it with the next hop's outer tag and the source
+       MAC into the prefix, and writes the result into the output buffer at
+       the east edge.
+   * - Update
+     -
+     - AXI4-Lite register file and command queue in ``aclk``, and the update
+       engine in ``clk``, which writes a table in its update slot.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Ingress (skid buffer to issue)
+     - 1
+   * - Session read: address register, macro, 2:1 gather, 4:1 gather
+     - 4
+   * - Lookup queue and distributor
+     - 1
+   * - Walker, two levels
+     - 10
+   * - Completion register, arbiter, result write and commit
+     - 3
+   * - Rewrite: collector read, encapsulation read, merge, output buffer
+     - 5
+
+A two-level lookup takes about 24 cycles from request to result. An entry is
+held in the collector for about 19 of them, well below its 32 entries, so the
+collector does not limit throughput. The lookup queue's eight credits cover
+the five cycles from issue to the queue with three to spare.
+
+Resolution level
+~~~~~~~~~~~~~~~~
+
+One resolution level takes five cycles without bank contention. Each cycle
+ends in a register:
+
+1. The walker's issue register holds the entry index.
+2. The crossbar's arbiter at the bank picks a winner among the walkers that
+   request that bank and are not already granted, and every walker that
+   requests the same index joins it. The bank register holds the address and
+   the grant mask.
+3. The macro captures the address.
+4. The bank's response register holds the entry and the grant mask.
+5. The walker captures its bank's response. The next cycle decodes the entry
+   and computes the member, and its result is the next level's issue
+   register or the completion register.
+
+A walker takes its lookup and issues its first level in the same cycle, so it
+is free again ten cycles after taking a two-level lookup. The grant mask
+returns to the walker as a register, and the arbiter ignores the walkers in
+its own registered mask, so a walker is never granted twice for one request.
+
+Member selection
+~~~~~~~~~~~~~~~~
+
+A group of *n* members (1 to 63) stores the index of its first member. The
+member chosen at level *L* is
+
+   *m* = (rotl16(*h*, 5 (*L* - 1)) x *n*) >> 16
+
+where *h* is the 16-bit flow hash. The rotation gives each level its own hash
+bits. With a single function at every level, an ECMP group of two whose
+members are LAG groups of two sends every even hash to the first link of the
+first LAG and every odd hash to the second link of the second, so half of
+the links carry nothing. With the rotation, level 1 uses hash bit 15 and
+level 2 hash bit 10 for a group of two, and all four links are reached. The
+multiply-shift spreads any count evenly without a divider: each member takes
+either the floor or the ceiling of 65536 / *n* hash values.
+
+Read combining and the bank-spread condition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank serves one read per cycle. When many sessions share one group or next
+hop, which is the ordinary state of a subscriber table, every lookup reads
+that entry in the same bank. Once that bank is busy the walkers that wait for
+it pile up, and one read answers all of them. The shared entry therefore costs
+one read every few cycles, not one per lookup.
+
+Distinct entries reach full rate only when their reads spread over the four
+banks. Software should place a group's members at consecutive indices, which
+spreads them by the index's two low bits, and should spread next hops that
+carry much traffic across the four values of index bits [1:0]. A layout that
+puts every heavily used distinct entry into one bank is limited to one lookup
+per cycle for each level that reads that bank, minus its update slots.
+
+Errors
+~~~~~~
+
+An invalid session ends the lookup without an adjacency read. An invalid
+entry (type 0, or a group with no members) and a group at level 4 end the walk
+at that level. Every error still passes the collector and the rewrite in
+order, and its result carries the status, the tag and a zero prefix.
+
+Throughput
+~~~~~~~~~~
+
+With W walkers, two-level lookups need 10 walker cycles each, so 12 walkers
+carry 1.2 lookups per cycle and leave 20% for bank contention and update
+slots. One-level lookups need 5 walker cycles. The measured targets, in
+phases in which every lookup has the same depth and the result is always
+ready, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target (per 1000 cycles)
+   * - One-level lookups
+     - 1000
+   * - Two-level lookups
+     - 1000 x min(W, 12) / 12
+   * - One-level lookups, updates in every slot
+     - 875
+   * - Two-level lookups, updates in every slot
+     - the lesser of 875 and the two-level target
+   * - Update slots used
+     - 125
+
+Each is met to within 0.5%. A chain of three or four levels takes 15 or 20
+walker cycles, so such lookups run at W/15 or W/20 per cycle, and the lookup
+queue and admission credits hold the rest back without loss.
+
+Table updates
+-------------
+
+Update slots
+~~~~~~~~~~~~
+
+A free-running three-bit counter in the ``clk`` domain marks one cycle in
+eight as the update slot. In that cycle, and only when the update engine has
+an access for a table, that table's port register takes the update access
+instead of a lookup access, and the lookup access waits one cycle:
+
+* Session table: the ingress does not issue in the slot cycle.
+* Adjacency table: the bank that the update writes grants no read in the slot
+  cycle.
+* Encapsulation table: the collector skips the one commit whose encapsulation
+  read would fall in the slot cycle.
+
+An encapsulation record is half a word and the macros have no write mask, so
+its update is a read-modify-write. The first slot reads the word into a
+register beside the macros, and the next slot writes it back with the record's
+half replaced. An encapsulation update therefore uses two slots. Between the
+two, no other update can write that word, and lookups of either half see the
+old word. With updates in every slot, lookups run at seven in eight cycles.
+
+Commands and the command queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software stages the record in ``DATA0`` to ``DATA3`` and then writes
+``COMMAND``, which holds the table, the index and a go bit. A session or
+adjacency update takes three AXI4-Lite writes and an encapsulation update
+five. The slave takes a write in every ``aclk`` cycle, which is every second
+``clk`` cycle, and a slot comes every eight ``clk`` cycles, so a master that
+writes back to back keeps every slot busy.
+
+The command enters a four-entry queue in the ``aclk`` domain. The update
+engine in the ``clk`` domain executes the oldest command and signals its end
+by a toggle. The queue removes the command only when its table write is done,
+and the engine starts the next command only once it has seen the removal.
+Each domain registers the other's reset port, and either reset returns both
+toggles to zero. A ``clk`` reset alone abandons the command in progress before
+its write and runs it again afterwards. Every table write is a full record
+and idempotent, so no accepted update is lost, and running one twice leaves
+the same table.
+
+The fence
+~~~~~~~~~
+
+A lookup can pair an old session record with an encapsulation or adjacency
+record that software has since reused for another subscriber. A lookup of
+session S that read its session record just before S was moved away can read
+S's old encapsulation record about 18 cycles later, and result back-pressure
+makes that window unbounded. The fence closes it.
+
+A fence is a command, so it waits in the queue behind every earlier update.
+Its status bit is set when its command write is taken. When the engine
+reaches it, every earlier table write is done, and it loads a counter with the
+number of lookups that have been issued but have not yet made their
+encapsulation read. Lookups pass that read in issue order, so the counter
+counts down exactly the older ones. The status bit clears when no fence is
+queued and the counter is zero. Software must wait for it before it reuses a
+freed record. A fence that did not wait for the queue could clear while an
+older session update is still queued, and a lookup admitted after the fence
+but before that update would still read the old pointer.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``s_axi_aresetn`` the ``aclk``
+domain. Both are active low and synchronous to their own clock. Each unit
+registers its domain's reset port once and resets its control state from that
+register, so the port drives a few dozen registers and the reset acts at the
+second edge at which the port is low. Datapath registers are not reset. Table
+contents survive both resets.
+
+The minimum length of either reset is two ``aclk`` cycles (four ``clk``
+cycles). The other domain samples the port on its own edges, and two ``aclk``
+cycles guarantee that both domains see it at two edges, which the
+registered reset needs to act. Every pipeline in the reset domain is cleared
+by the single reset edge, because every control register in the domain takes
+its reset at that edge.
+
+No port takes a transfer while the logic behind it is in reset. ``req_ready``
+is the ingress's ready register ANDed with the ``rst_n`` port, so that a
+request offered at the edge that resets the ingress is not taken. The ready
+register itself resets to 0 and rises one cycle after the reset is released.
+The AXI4-Lite readies are formed in the same way from ``s_axi_aresetn``. The
+port-to-port path from ``rst_n`` to ``req_ready`` has 909 - 350 - 450 - 30 =
+79 ps, so the two pins sit side by side.
+
+What each reset does alone and together is given in the resolver interface
+document.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Functional period
+     - Shift period
+   * - ``clk``
+     - port ``clk``
+     - 909 ps
+     - 10 ns
+   * - ``aclk``
+     - port ``aclk``
+     - 1818 ps
+     - 10 ns
+
+``aclk`` is divided from ``clk`` outside the block, and its rising edges
+coincide with every other rising edge of ``clk``. There are no asynchronous
+clocks and no synchronizers. Paths between the clocks are timed as ordinary
+single-cycle paths of ``clk``, with no exception. The ``aclk`` tree is
+balanced to the ``clk`` tree's insertion delay at the registers that exchange
+data between the domains.
+
+The two clocks share no path inside the block, so their skew at the ports is
+the chip's. The integration notes allow at most 20 ps between the ``clk`` and
+``aclk`` ports, and the constraints add 20 ps to the setup and hold
+uncertainty of every path between the two clocks. Without that, a crossing
+signed off at zero hold slack would fail by the chip's skew less the 5 ps
+(A0) or 10 ps (B0) hold uncertainty.
+
+The clock tree of ``clk`` is built from its pin on the north edge, above the
+walkers, and the macros' clock pins hang on the register tree. Clock slew is
+at most 80 ps at every clock pin at every corner and mode. Clock gates are
+the kit's integrated clock gate behind a wrapper, with the test enable on
+``scan_en``.
+
+Timing targets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B0
+   * - Setup uncertainty
+     - 30 ps
+     - 30 ps
+   * - Hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - Maximum data transition
+     - 140 ps
+     - 100 ps
+   * - Clock transition
+     - 80 ps
+     - 80 ps
+   * - Request and result port budgets
+     - 350 ps in, 450 ps out
+     - same
+   * - AXI4-Lite port budgets
+     - 900 ps each way
+     - same
+   * - Shift port budgets
+     - 3 ns each way
+     - same
+
+Setup and hold are signed off at SS (0.63 V, 100 C) and hold also at FF, with
+5% OCV derates on cells and nets. The macros have only a typical timing view
+(218 ps clock to output, 50 ps setup and hold), which sign-off derates by 10%,
+so every figure that rests on them is an estimate.
+
+The tightest paths of the plan are these:
+
+* A macro read: 218 ps x 1.1 = 240 ps clock to output, leaving about 600 ps of
+  the 879 ps after setup uncertainty for the gather mux and its wire. The
+  session gather therefore has a register in each pair channel.
+* The crossbar arbitration: a round-robin pick among up to 16 requests, 16
+  index compares of 11 bits, and about 100 um of wire from the walker channel
+  to the bank, in one cycle that ends at the bank register.
+* Request inputs: 909 - 350 - 30 = 529 ps from the west pins into the skid
+  buffer. Result outputs: 909 - 450 - 30 = 429 ps from the output buffer's
+  registers at the east edge.
+
+Floorplan
+---------
+
+The die is an L. Its bounding rectangle is W x H, and the notch, a quarter of
+the area and a third of the height, is the south-east corner x > W/4,
+y < H/3, which belongs to the queue manager's descriptor block. The notch
+holds no cell, wire, via, pin or supply strap of the resolver, on any layer.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Table
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - Session
+     - fakeram7_2048x39
+     - 8
+     - 20.33 x 166.6
+     - 27,096
+   * - Adjacency
+     - fakeram_256x64
+     - 8
+     - 16.72 x 42.0
+     - 5,618
+   * - Collector
+     - fakeregfile_32x46
+     - 2
+     - 6.08 x 16.8
+     - 204
+   * - Encapsulation
+     - fakeram7_256x256
+     - 4
+     - 33.25 x 84.0
+     - 11,172
+
+The macros take 44,090 um2. The core is sized so that macros and standard
+cells fill 46% of the L at the start of placement. With about 8,000 um2 of
+cells the L is about 113,000 um2, and its bounding rectangle about
+458 x 330 um, which leaves a north part 220 um tall and a west leg 115 um
+wide. The first layout uses these figures, and the outline is fixed at RTL
+freeze from the measured cell area.
+
+Data flows from west to east along the north part:
+
+* The session macros stand in a row along the north edge at the west end, in
+  four pairs whose pin edges face a shared channel. Requests enter on the west
+  edge beside them.
+* The adjacency macros stand in two columns of four in the middle of the
+  north part, with their pin edges facing the channel between them. The
+  lookup queue, distributor, walkers, crossbar and collector sit in that
+  channel and in the band below the columns. Each column is 168 um tall, so no
+  bank pin lies more than about 100 um from the crossbar's centre. No bank is
+  placed in the west leg.
+* The collector's output, about 100 bits, runs east along the band above the
+  notch to the encapsulation macros, a two-by-two block at the north-east
+  with their pin edges facing the east edge. The 320-bit result is built in
+  the strip between those macros and the east edge, so the wide bus never
+  crosses the block.
+* The west leg holds the AXI4-Lite register file, the command queue and the
+  update engine, beside their pins on its south edge.
+
+Every macro has its pins on one vertical edge (M4) and obstructs M1 to M4, so
+only the N, FN, S and FS orientations are used, and signals cross macros on
+M5 to M7.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``clk``
+     - North, above the walkers
+   * - ``req_*``, ``rst_n``
+     - West, north part, ``rst_n`` beside ``req_ready``
+   * - ``res_*``
+     - East, above the notch
+   * - ``s_axi_*``, ``aclk``, ``s_axi_aresetn``
+     - South edge of the west leg
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - West, west leg
+
+No pin lies on the notch's two edges.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps over the logic and the macros,
+and M7 straps that are the block's supply pins. It reaches every macro's M4
+supply pins through the M5 straps and leaves the notch empty. Signals use M1
+to M7.
+
+Static drop is at most 3% of 0.63 V, 18.9 mV, on each rail at SS, with
+1.5 mW for each fakeram7_2048x39 and fakeram7_256x256 and 0.6 mW for each
+smaller macro. The twelve large macros draw 18 mW and the ten small ones
+6 mW, about 38 mA in all, besides the standard cells. At chip level the drop of
+the chip's grid adds to the block's, so the block's share of the 3% is set
+with the chip's grid owner.
+
+Scan and test
+-------------
+
+Every flop is a scan flop, swapped in after the floorplan. Twelve chains are
+stitched by location after the first global placement, and no chain mixes
+``clk`` and ``aclk`` flops: the chains are shared between the domains in
+proportion to their flop counts. ``scan_en`` has its own buffer tree. In
+shift mode both clocks run at 100 MHz in phase from the tester.
+
+Cell mix
+--------
+
+SLVT cells are at most 35% of all cells in A0 and B0. In B0, hold buffers (A0's
+and the ECO's, known by their names) are at most 10% of the cell area, and the
+ECO adds at most 4% new instances and moves at most 2% of the existing cells,
+with macros, pins, clock tree and grid frozen. A0 names its hold buffers so
+that they can be counted, and leaves room in the rows for the ECO.
+
+Limits
+------
+
+The specification's limits are in the sign-off configuration's limits file:
+the level ``resolver``, the clocks ``clk`` and ``aclk``, the modes ``func``
+and ``shift``, the port prefixes ``req_``, ``res_``, ``s_axi_`` and
+``scan_``, and the bench figures named under Throughput. What the sign-off
+command does not measure (utilization of the L, clock slew at every pin, SLVT
+share, hold-buffer share, scan chains and ECO counts) is measured by the
+project's own scripts.
