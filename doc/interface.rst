@@ -223,20 +223,25 @@ The slave has a 12-bit address and 32-bit data. ``s_axi_awprot`` and
    * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
      - Read data
 
-A write is taken when the address and data are both offered, in the same
-cycle: ``s_axi_awready`` and ``s_axi_wready`` are equal and rise only with
-both valid signals high. The slave can take one write in every ``aclk``
-cycle. It stalls a write while four write responses are waiting, and a
-command write while the command queue is full. Write responses are returned
+The write address and write data channels are independent. The slave holds
+one address and one data beat that arrive alone, and performs the write when it
+has both. ``s_axi_awready`` and ``s_axi_wready`` are registered and do not
+depend on the valid signals in the same cycle, because the port budgets of
+900 ps in and 900 ps out leave no time for a path from an input port to an
+output port within one ``aclk`` cycle. The slave can take one write in every
+``aclk`` cycle. Its readies fall while four write responses are waiting, and
+while the command queue is full, for every write. Write responses are returned
 in order.
 
 One read is outstanding at a time. ``s_axi_arready`` is high while no read
 data is waiting, and read data is held until taken.
 
-All ready signals of the slave are low in every cycle in which
-``s_axi_aresetn`` is low, and stay low until the ``aclk`` domain has left
-reset. A master holds its valid signals low during ``s_axi_aresetn``, as the
-AXI specification requires.
+A master holds its valid signals low while ``s_axi_aresetn`` is low, as the
+AXI specification requires, so the readies need no gate on the reset port.
+They are registered, fall at the second rising edge of ``aclk`` at which
+``s_axi_aresetn`` is sampled low, and rise again only after the ``aclk``
+domain has left reset. A beat offered before that edge, while the reset is
+already low, breaks the AXI rule and may be taken or lost.
 
 Registers
 ~~~~~~~~~
@@ -285,8 +290,8 @@ Registers
      - R
      - [7:0] number of walkers.
 
-Every other address returns SLVERR (``2'b10``): a write there has no effect
-and a read returns 0. Every mapped access returns OKAY, including writes to
+Every other address, including an address that is not a multiple of four,
+returns SLVERR (``2'b10``): a write there has no effect and a read returns 0. Every mapped access returns OKAY, including writes to
 ``STATUS`` and ``INFO``, which have no effect. All registers reset to 0 on
 ``s_axi_aresetn``.
 

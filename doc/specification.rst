@@ -283,9 +283,16 @@ No port takes a transfer while the logic behind it is in reset. ``req_ready``
 is the ingress's ready register ANDed with the ``rst_n`` port, so that a
 request offered at the edge that resets the ingress is not taken. The ready
 register itself resets to 0 and rises one cycle after the reset is released.
-The AXI4-Lite readies are formed in the same way from ``s_axi_aresetn``. The
-port-to-port path from ``rst_n`` to ``req_ready`` has 909 - 350 - 450 - 30 =
+The port-to-port path from ``rst_n`` to ``req_ready`` has 909 - 350 - 450 - 30 =
 79 ps, so the two pins sit side by side.
+
+The AXI4-Lite readies cannot be formed that way. With 900 ps in and 900 ps
+out on an 1818 ps clock, a path from an input port to an output port has
+1818 - 900 - 900 - 30 = -12 ps. The readies are therefore plain registers,
+independent of the valid signals and of the reset port, and the slave holds a
+lone address or data beat until its partner arrives. The AXI rule that a
+master holds its valid signals low during reset keeps the slave from taking a
+transfer while the ``aclk`` domain is in reset.
 
 What each reset does alone and together is given in the resolver interface
 document.

@@ -1,0 +1,37 @@
+include = "signoff/resolver.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/resolver/synth/resolver.v"
+def = "build/resolver/final/resolver.def"
+gds = "build/resolver/final/resolver.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after the first global placement"
