@@ -1,6 +1,6 @@
 package resolver_pkg;
 
-  localparam int WALKERS = 12;
+  localparam int WALKERS = 16;
 
   localparam int SESSION_INDEX_BITS = 14;
   localparam int ADJ_INDEX_BITS = 11;

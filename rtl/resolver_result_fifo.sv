@@ -14,110 +14,102 @@ module resolver_result_fifo
   output logic [RESULT_BITS-1:0] res_data
 );
 
-  // two of the credits are the output pair
-  localparam int STORAGE_ENTRIES = RESULT_CREDITS - 2;
-  localparam int POINTER_BITS = $clog2(STORAGE_ENTRIES);
+  // one of the credits is the output register
+  localparam int STORAGE_ENTRIES = RESULT_CREDITS - 1;
   localparam int COUNT_BITS = $clog2(STORAGE_ENTRIES + 1);
 
-  logic                                          rst_n_q;
-  logic                                          ready_q;
-  logic                                          shown_valid_q;
-  logic                                          taken;
+  logic                                        rst_n_q;
 
-  logic                                          current_valid_q;
-  logic                                          next_valid_q;
-  logic [RESULT_BITS-1:0]                        current_q;
-  logic [RESULT_BITS-1:0]                        next_q;
-  logic                                          current_clk;
-  logic                                          next_clk;
+  logic                                        output_valid_q;
+  logic [RESULT_BITS-1:0]                      output_q;
+  logic                                        holding;
+  logic                                        filling;
+  logic                                        output_load;
+  logic                                        output_clk;
 
-  logic [STORAGE_ENTRIES-1:0][RESULT_BITS-1:0]   storage;
-  logic [POINTER_BITS-1:0]                       write_pointer_q;
-  logic [POINTER_BITS-1:0]                       read_pointer_q;
-  logic [COUNT_BITS-1:0]                         count_q;
-  logic                                          stored;
+  logic                                        ready_q;
+  logic                                        offered_q;
+  logic                                        source_valid_q;
+  logic                                        consumed;
 
-  logic                                          source_valid;
-  logic [RESULT_BITS-1:0]                        source_data;
-  logic                                          shift;
-  logic                                          fill_current;
-  logic                                          fill_next;
-  logic                                          take_source;
-  logic                                          pop;
-  logic                                          store;
-  logic                                          load_current;
-  logic                                          load_next;
+  logic [STORAGE_ENTRIES-1:0][RESULT_BITS-1:0] storage;
+  logic [STORAGE_ENTRIES-1:0]                  write_select_q;
+  logic [STORAGE_ENTRIES-1:0]                  read_select_q;
+  logic [STORAGE_ENTRIES-1:0]                  read_select;
+  logic [RESULT_BITS-1:0]                      stored_data;
+  logic [COUNT_BITS-1:0]                       count_q;
+  logic                                        waiting;
+
+  logic                                        source_valid;
+  logic [RESULT_BITS-1:0]                      source_data;
+
+  // one-hot ring pointers
+  function automatic logic [STORAGE_ENTRIES-1:0] advance(input logic [STORAGE_ENTRIES-1:0] select);
+    return {select[STORAGE_ENTRIES-2:0], select[STORAGE_ENTRIES-1]};
+  endfunction
 
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
   end
 
-  // res_ready only reaches a flop, so a transfer is seen one cycle late. The pair shows the
-  // next result in the cycle after a transfer and keeps the current one otherwise.
+  // res_ready passes a single AND-OR gate and the clock gate's latch on its way to the output
+  // register, because its input delay leaves no time for the fill logic. An empty register
+  // loads only while a result is stored or written, or in reset to clear res_valid, so that
+  // it is not clocked while idle. The stored count stands in for waiting to keep the consumed
+  // logic off the clock gate's enable, which is due early.
+  assign holding = output_valid_q & rst_n_q;
+  assign filling = ~holding & ((count_q != '0) | write_valid | ~rst_n_q);
+  assign output_load = (res_ready & holding) | filling;
+
+  resolver_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_load),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_valid_q <= rst_n_q & source_valid;
+    output_q <= source_data;
+  end
+
+  assign res_valid = output_valid_q;
+  assign res_data = output_q;
+
+  // The transfer and the load at the last edge are rebuilt from registers in the next cycle,
+  // so that ready_q is the only other load on res_ready.
   always_ff @(posedge clk) begin
     ready_q <= res_ready;
   end
 
-  assign taken = shown_valid_q & ready_q;
-  assign res_valid = taken ? next_valid_q : current_valid_q;
-  assign res_data = taken ? next_q : current_q;
-  assign credit_return = taken;
-
-  // refill of the output pair, from storage or straight from the rewrite
-  assign stored = count_q != '0;
-  assign source_valid = stored | write_valid;
-  assign source_data = stored ? storage[read_pointer_q] : write_data;
-
-  assign shift = taken & next_valid_q;
-  assign fill_current = taken ? ~next_valid_q : ~current_valid_q;
-  assign fill_next = ~taken & current_valid_q & ~next_valid_q;
-  assign take_source = source_valid & (shift | fill_current | fill_next);
-  assign pop = take_source & stored;
-  assign store = write_valid & ~(take_source & ~stored);
-
-  assign load_current = shift | (fill_current & source_valid);
-  assign load_next = (shift | fill_next) & source_valid;
-
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      shown_valid_q <= 1'b0;
-      current_valid_q <= 1'b0;
-      next_valid_q <= 1'b0;
+      offered_q <= 1'b0;
+      source_valid_q <= 1'b0;
     end else begin
-      shown_valid_q <= res_valid;
-      if (shift) begin
-        current_valid_q <= 1'b1;
-        next_valid_q <= source_valid;
-      end else if (fill_current) begin
-        current_valid_q <= source_valid;
-        next_valid_q <= 1'b0;
-      end else if (fill_next) begin
-        next_valid_q <= source_valid;
-      end
+      offered_q <= output_valid_q;
+      source_valid_q <= source_valid;
     end
   end
 
-  resolver_clock_gate u_current_gate (
-    .clk       (clk),
-    .enable    (load_current),
-    .scan_en   (scan_en),
-    .gated_clk (current_clk)
-  );
+  assign credit_return = ready_q & offered_q;
+  assign consumed = (ready_q | ~offered_q) & source_valid_q;
 
-  resolver_clock_gate u_next_gate (
-    .clk       (clk),
-    .enable    (load_next),
-    .scan_en   (scan_en),
-    .gated_clk (next_clk)
-  );
+  // Every result is written to storage, also one that goes straight on to the output register.
+  // The copy is dropped one edge later, when consumed shows that the output register took it,
+  // so that neither the fill nor the storage enables wait for res_ready.
+  assign waiting = count_q > COUNT_BITS'(consumed);
+  assign read_select = consumed ? advance(read_select_q) : read_select_q;
 
-  always_ff @(posedge current_clk) begin
-    current_q <= shift ? next_q : source_data;
+  always_comb begin
+    stored_data = '0;
+    for (int i = 0; i < STORAGE_ENTRIES; i++) begin
+      stored_data = stored_data | (read_select[i] ? storage[i] : '0);
+    end
   end
 
-  always_ff @(posedge next_clk) begin
-    next_q <= source_data;
-  end
+  assign source_valid = waiting | write_valid;
+  assign source_data = waiting ? stored_data : write_data;
 
   // storage
   for (genvar i = 0; i < STORAGE_ENTRIES; i++) begin : g_entry
@@ -126,7 +118,7 @@ module resolver_result_fifo
 
     resolver_clock_gate u_gate (
       .clk       (clk),
-      .enable    (store & (write_pointer_q == POINTER_BITS'(i))),
+      .enable    (write_valid & write_select_q[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -140,25 +132,28 @@ module resolver_result_fifo
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      write_pointer_q <= '0;
-      read_pointer_q <= '0;
+      write_select_q <= STORAGE_ENTRIES'(1);
+      read_select_q <= STORAGE_ENTRIES'(1);
       count_q <= '0;
     end else begin
-      if (store) begin
-        write_pointer_q <= write_pointer_q == POINTER_BITS'(STORAGE_ENTRIES - 1) ? '0 : write_pointer_q + 1'b1;
+      if (write_valid) begin
+        write_select_q <= advance(write_select_q);
       end
-      if (pop) begin
-        read_pointer_q <= read_pointer_q == POINTER_BITS'(STORAGE_ENTRIES - 1) ? '0 : read_pointer_q + 1'b1;
+      if (consumed) begin
+        read_select_q <= advance(read_select_q);
       end
-      if (store && !pop) begin
+      if (write_valid && !consumed) begin
         count_q <= count_q + 1'b1;
-      end else if (pop && !store) begin
+      end else if (consumed && !write_valid) begin
         count_q <= count_q - 1'b1;
       end
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n_q) !store || pop || count_q != COUNT_BITS'(STORAGE_ENTRIES));
-  assert property (@(posedge clk) disable iff (!rst_n_q) !next_valid_q || current_valid_q);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n_q)
+    !write_valid || consumed || count_q != COUNT_BITS'(STORAGE_ENTRIES));
+
+  consumed_is_stored: assert property (@(posedge clk) disable iff (!rst_n_q)
+    !consumed || count_q != '0);
 
 endmodule

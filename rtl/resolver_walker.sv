@@ -155,15 +155,25 @@ module resolver_walker #(
     end
   end
 
+  // The index is reset because it selects the bank response that sets captured. Left unknown,
+  // it would make captured unknown after reset in a four-state simulation.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      index <= '0;
+    end else if (load) begin
+      index <= load_index;
+    end else if (advance) begin
+      index <= next_index;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
       entry <= load_entry;
-      index <= load_index;
       hash <= load_hash;
       level <= 3'd1;
       member <= 1'b0;
     end else if (advance) begin
-      index <= next_index;
       hash <= {hash[HASH_BITS-6:0], hash[HASH_BITS-1:HASH_BITS-5]};
       level <= level + 3'd1;
       member <= 1'b1;
