@@ -1,0 +1,278 @@
+Resolver verification
+=====================
+
+The resolver is verified at its ports by one self-checking testbench against a
+transaction-level reference model. The model is written from the resolver
+interface and the microarchitecture plan, not from the RTL. It computes every
+expected result ahead of the simulation, and the testbench compares each
+result bit for bit.
+
+Reference model
+---------------
+
+``model/resolver_model.py`` holds the session, adjacency and encapsulation
+tables, the source MAC and the register file. It decodes AXI4-Lite writes as
+the slave does (staging registers with byte strobes, commands on a write to
+``COMMAND`` with go set, unmapped addresses answered with SLVERR) and applies a
+command to its table at once, since the model has no cycles. A lookup walks the
+chain with the member rotation of its level and merges the header prefix into
+the 320-bit result. Run alone, the model checks itself on a worked example.
+
+``model/make_cases.py`` builds the tables of every case as software would lay
+them out and writes the files that the testbench reads into ``tests/cases``.
+The seeds are fixed, so ``python3 model/make_cases.py`` (``make model``)
+rewrites identical files. Every file starts with a comment line that names its
+generator, and its first word is the number of entries that follow.
+
+.. list-table:: Case files
+   :header-rows: 1
+
+   * - File
+     - Entry
+     - Contents
+   * - ``CASE_tables.hex`` and other programs
+     - 148 bits
+     - Operation [147:144], index or address [143:128], data [127:0].
+       Operations 0 to 3 are commands on tables 0 to 3, written as the
+       staging writes and the ``COMMAND`` write. Operation 4 is a register
+       write with its strobes and expected response, 5 a read with its
+       expected data, checked bits and response, 6 a write and a read offered
+       in the same cycle, and 7 waits for the command queue to drain.
+   * - ``CASE_STREAM.hex``
+     - 88 bits
+     - Request [47:0], index of the expected result [63:48], index of the
+       other allowed result [79:64] and its class [87:80].
+   * - ``CASE_results.hex``
+     - 320 bits
+     - Distinct results of the case, with the tag field zero.
+
+Testbench
+---------
+
+``tb/resolver_tb.sv`` (top ``resolver_tb``) is the only file of the testbench.
+It instantiates ``resolver`` as ``dut`` and reaches it only through its ports.
+``clk`` has the period given by ``+period_ns`` (0.909 ns by default) and
+``aclk`` toggles at every rising edge of ``clk``, so it rises at every other
+one. A run is chosen with ``+test=NAME``.
+
+Every table is loaded through AXI4-Lite after reset, so a run does not depend
+on the start state of the memories. Both resets are held for six ``aclk``
+cycles at the start, and all assertions, the design's own included, are
+switched on only after that, because a netlist or a random start has no
+meaningful outputs before reset.
+
+The lookup side offers requests from the loaded stream, one per cycle unless
+gaps are asked for, and holds each request until it is taken. The tag of a
+request is a scrambled sequence number, so every result can be traced to its
+request even though streams repeat. Every result taken is compared with the
+next expected one in order, with the request's tag put into the model's
+result. A request of an open class may instead match its other allowed
+result. A class is closed when the testbench reads ``STATUS`` with the fence
+bit clear, and requests taken after that must match exactly.
+
+The AXI4-Lite master offers address and data together and can write in every
+``aclk`` cycle. Reads are made one at a time. Its valids are held low while
+``s_axi_aresetn`` is low. All stimulus changes on the falling edge of ``clk``,
+where every rising-edge update has settled, so the testbench behaves alike in
+two-state and four-state simulators.
+
+A run passes when it ends with ``BENCH PASS``. A mismatch prints the request
+and both results field by field, and the run then ends with ``BENCH FAIL``.
+A watchdog ends a run that exceeds its cycle budget.
+
+Rules checked in every cycle
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check
+   * - ``req_ready`` low while ``rst_n`` is low, and at the first two rising
+       edges after its release
+     - per edge
+   * - ``res_valid`` low from the edge at which ``rst_n`` acts until a new
+       request has been taken
+     - per edge
+   * - ``res_valid`` and ``res_data`` held until the result is taken
+     - assertion
+   * - Every request taken gets exactly one result, in order, except those
+       taken before an ``rst_n`` that acted
+     - per result, and at the end of the run
+   * - AXI readies low from the edge at which ``s_axi_aresetn`` acts until
+       the second edge after its release, ``s_axi_arready`` low while read
+       data waits
+     - per edge
+   * - ``s_axi_bvalid`` and ``s_axi_rvalid`` low after the reset acted until a
+       new access, responses held until taken, responses in write order
+     - per edge and assertion
+   * - The master's own valids and payloads held until taken
+     - assertion
+   * - No unknown value on a ready or valid after reset
+     - per edge
+
+Runs
+----
+
+The runs below are the entries of the testbench's plusargs list. The times
+are the processor seconds of the Verilator build on the RTL, about 0.4 s for
+all ten runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 12 9 9
+
+   * - Run
+     - What it checks
+     - Review case
+     - Cycles
+     - Time (s)
+   * - ``workload``
+     - Tables laid out as software would, with sessions spread over all
+       session macros and sharing four groups and a few next hops. Phases of
+       one-level and two-level chains at full request rate with results
+       always taken. Measures the walkers and both rates over 1000 cycles in
+       steady state.
+     -
+     - 3840
+     - 0.05
+   * - ``writes``
+     - The workload's lookups with an update in every slot, written back to
+       back. Session rewrites run with the one-level phase and encapsulation
+       rewrites with the two-level phase. Updates write records with their
+       own values or write halves of words that no lookup reads, so results
+       do not change. Measures both lookup rates and the slot use.
+     - R6, R7, R8
+     - 4080
+     - 0.06
+   * - ``resets``
+     - From a random start state, traffic at full rate while ``s_axi_aresetn``
+       alone, then both resets, then ``rst_n`` alone are asserted at their
+       minimum length, once in each cycle after an encapsulation command's
+       ``COMMAND`` write (32 ``clk`` or 16 ``aclk`` cycles), which covers its
+       transfer between the clocks and its read-modify-write. A request and
+       an AXI4-Lite write are offered in the first cycle after each reset.
+       Commands of the ``rst_n`` episodes must all take effect in order.
+       Those of the AXI reset episodes rewrite current values, and staging
+       registers and the source MAC must read 0 after each of them. Lookups
+       of every updated record close the run.
+     - R3, R4
+     - 5450
+     - 0.08
+   * - ``shared``
+     - All sessions on one shared next hop, then all on one shared group, at
+       full rate (at least 995 results per 1000 cycles). Groups with a member
+       in their own bank, in the same and in the other macro.
+     - R1
+     - 2850
+     - 0.04
+   * - ``deep``
+     - Sustained four-level chains and chains ended by depth (status 3) at
+       full request rate, then mixed with short chains so that results
+       finish out of order, with and without result back-pressure.
+     - R2
+     - 3830
+     - 0.05
+   * - ``errors``
+     - Invalid sessions, type 0 entries and groups of count 0 at every level,
+       a group at level 4, and a group whose members wrap past the top of the
+       adjacency table. Results held back for 400 cycles (requests must stop
+       being taken), then random back-pressure and request gaps.
+     -
+     - 2440
+     - 0.03
+   * - ``fence``
+     - A fence behind a full collector must stay busy while results are held
+       back. A fence behind three encapsulation updates and a session update
+       must not clear before the session is new. A record released behind a
+       fence and given to another session under traffic and back-pressure
+       must never give a mixed result. Records rewritten under traffic give
+       the whole old or the whole new record, and of two commands to one
+       record the later wins.
+     - R5, S1
+     - 2500
+     - 0.04
+   * - ``updates``
+     - Records written with all ones and then with most bits cleared, in all
+       three tables and the source MAC, so that a write that ORs data in
+       fails. A cycle of 33 sessions of every outcome, so that each collector
+       entry is reused by lookups of another kind.
+     - R9
+     - 1980
+     - 0.03
+   * - ``nested``
+     - An ECMP group of two LAG groups of two links, a LAG group of three
+       ECMP groups of three, and three levels of groups of two. Every link
+       that the model reaches over the stream's hashes must be reached.
+     - S2
+     - 1210
+     - 0.02
+   * - ``axi``
+     - Reset values, byte strobes on every staging and MAC register,
+       unmapped and unaligned addresses (SLVERR, no effect, read 0) including
+       those that alias a register when address bits are dropped, writes to
+       read-only registers, a read and a write in the same cycle, commands
+       built from strobed writes and with upper index bits set, a
+       ``COMMAND`` write without go. Address before data and data before
+       address, four responses held (a fifth write must wait), a read held
+       while a second waits, writes in consecutive cycles. With ``rst_n``
+       held, four queued commands must show in ``STATUS`` and no further
+       write may be taken.
+     -
+     - 800
+     - 0.01
+
+The resets run is given ``+verilator+rand+reset+2`` so that Verilator starts
+it from random register and memory contents.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - ``walkers``
+     - 10 to 16
+     - 12
+   * - ``one_level_per_kcycle``
+     - 995 or more
+     - 1000
+   * - ``two_level_per_kcycle``
+     - 995 or more (with 12 walkers)
+     - 998
+   * - ``one_level_writes_per_kcycle``
+     - 871 or more
+     - 875
+   * - ``two_level_writes_per_kcycle``
+     - 871 or more
+     - 875
+   * - ``update_slots_per_kcycle``
+     - 125
+     - 125
+
+The figures were measured on the RTL in the working tree before its first
+commit. The slot use is taken between ``COMMAND`` writes that are accepted
+while the command queue is full, so it counts the slots that commands retire.
+A run fails when a rate falls more than 0.5% below its target, so the
+workload and writes runs also guard the throughput.
+
+Not checked
+-----------
+
+* The scan path. ``scan_out`` is tied low in the RTL and is a chain output in
+  a netlist, so it is not compared.
+* Latency. Only the order and content of results and the rates are checked.
+* ``res_data`` and the AXI4-Lite read data while their valid is low.
+* Requests withdrawn before they are taken. The testbench always holds an
+  offered request, as the interface asks.
+* Whether a command abandoned by ``s_axi_aresetn`` took effect. Those commands
+  rewrite current values, so the check is only that nothing else changed.
+* The exact cycle at which a fence clears. The runs bound it only by their
+  time-outs.
+* Unaligned register addresses, and walker counts other than the build's.
+* A group of count 0 read at level 4 is expected to end with status 2
+  (invalid entry) rather than 3. The interface does not state which of the two
+  rules comes first.
