@@ -1,0 +1,102 @@
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+EQUIVALENCE := eqcheck
+
+LIBRARY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIBRARY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBRARY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MEMORY_LIBS := $(foreach memory,fakeram7_2048x39 fakeram_256x64 fakeregfile_32x46 fakeram7_256x256,$(LIBRARY_DIR)/$(memory).lib)
+
+# one layout stage: its script, its log, and the log's tail when it fails
+define layout
+	@mkdir -p $(BUILD)/logs
+	BUILD=$(BUILD) $(1) $(LAYOUT) -exit $(2) > $(BUILD)/logs/$(3).log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/$(3).log; exit 1; }
+endef
+
+# synthesis
+$(BUILD)/stamps/synth: $(RTL) $(SDC) tools/synth.tcl design.json FORCE
+	$(stamp)
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
+	@mkdir -p $(BUILD)/synth $(BUILD)/logs
+	$(SYNTHESIS) tools/synth.tcl $(BUILD)/synth $(DESIGN) constraints/func.sdc $(RTL) > $(BUILD)/logs/synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/synth.log; exit 1; }
+	@grep -E 'FLOW-040|SEQ-011' $(BUILD)/logs/synth.log || true
+
+# floorplan, scan flops, power grid
+$(BUILD)/stamps/floorplan: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(SETTINGS) $(SDC) FORCE
+	$(stamp)
+$(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
+	$(call layout,NETLIST=$(BUILD)/synth/$(DESIGN).v SDC=constraints/func.sdc,flow/floorplan.tcl,floorplan)
+
+$(BUILD)/stamps/scan_swap: $(BUILD)/floorplan.odb flow/scan_swap.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(BUILD)/scan_swap.odb: $(BUILD)/stamps/scan_swap
+	$(call layout,,flow/scan_swap.tcl,scan_swap)
+
+$(BUILD)/stamps/pdn: $(BUILD)/scan_swap.odb flow/pdn.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(BUILD)/pdn.odb: $(BUILD)/stamps/pdn
+	$(call layout,,flow/pdn.tcl,pdn)
+
+# global placement, then the chains by location
+$(BUILD)/stamps/global: $(BUILD)/pdn.odb flow/place_global.tcl $(SETTINGS) $(SDC) FORCE
+	$(stamp)
+$(BUILD)/global.odb: $(BUILD)/stamps/global
+	$(call layout,SDC=constraints/func.sdc,flow/place_global.tcl,global)
+
+$(BUILD)/stamps/stitch: $(BUILD)/global.odb flow/scan_stitch.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(BUILD)/stitch.odb: $(BUILD)/stamps/stitch
+	$(call layout,,flow/scan_stitch.tcl,stitch)
+$(BUILD)/stitch.def $(BUILD)/stitch.v: $(BUILD)/stitch.odb
+
+# constraints, memories and supplies of the stitched layout, in each mode
+$(BUILD)/stamps/checks_%: $(BUILD)/stitch.odb flow/checks.tcl $(SETTINGS) $(SDC) FORCE
+	$(stamp)
+$(BUILD)/checks/%.ok: $(BUILD)/stamps/checks_%
+	@mkdir -p $(BUILD)/checks
+	$(call layout,MODE=$* STAGE=stitch SDC=constraints/$*.sdc,flow/checks.tcl,checks_$*)
+	touch $@
+
+# detailed placement with repair
+$(BUILD)/stamps/place: $(BUILD)/stitch.odb flow/place.tcl tools/place_reports.tcl $(SETTINGS) $(SDC) FORCE
+	$(stamp)
+$(BUILD)/place.odb: $(BUILD)/stamps/place
+	$(call layout,SDC=constraints/func.sdc REPORT_HOOK=tools/place_reports.tcl,flow/place.tcl,place)
+$(BUILD)/place.def $(BUILD)/place.v: $(BUILD)/place.odb
+
+# equivalence of a netlist of the flow with the RTL, scan held off and its outputs left out
+# the checker refuses links and inputs in its own folder, so it runs in the real folder on copies one level down
+EQ_NETLIST ?= $(BUILD)/place.v
+EQ_WORK = $(realpath $(BUILD))/eqcheck
+equivalence: $(EQ_NETLIST) $(BUILD)/synth/$(DESIGN).v
+	@rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/in
+	$(SYNTHESIS) ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MEMORY_LIBS)) --remove-port scan_out \
+	  -o $(EQ_WORK)/in/ref.v --findings $(EQ_WORK)/in/ref.findings $(RTL) > $(BUILD)/logs/eqcheck_ref.log 2>&1
+	python3 tools/eqcheck_job.py --work $(EQ_WORK) --netlist $(EQ_NETLIST) --hints $(BUILD)/synth/hints \
+	  --top $(DESIGN) --clock clk --clock aclk --constant scan_en=0 --remove-port scan_out \
+	  --threads $(THREADS) $(addprefix --lib ,$(CELL_LIBS) $(MEMORY_LIBS))
+	cd $(EQ_WORK) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@grep Verdict $(EQ_WORK)/run.log
+
+# the tools that the flow and the checks call
+TOOLS := $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) poppy signoff openroad python3
+tools-check:
+	@for tool in $(TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# one bench run in the four-state simulator, with the kit's clock-gate model
+SIM_TEST ?= workload
+SIM_SEED ?= 1
+SIM_MODELS := $(wildcard tb/macros/*.sv) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+sim:
+	@mkdir -p $(BUILD)/sim
+	printf '%s\n' $(RTL) $(filter %.sv,$(SIM_MODELS)) tb/resolver_tb.sv > $(BUILD)/sim/files.f
+	echo '-v $(filter %.v,$(SIM_MODELS))' >> $(BUILD)/sim/files.f
+	poppy sim -f $(BUILD)/sim/files.f --top resolver_tb --seed $(SIM_SEED) --threads $(THREADS) --build-threads $(THREADS) +test=$(SIM_TEST) > $(BUILD)/sim/$(SIM_TEST).log 2>&1 \
+	  || { tail -20 $(BUILD)/sim/$(SIM_TEST).log; exit 1; }
+	@tail -1 $(BUILD)/sim/$(SIM_TEST).log
