@@ -1,0 +1,18 @@
+set clk_period 909
+set aclk_period 1818
+set scan_enable 0
+
+set core_input_delay 350
+set core_output_delay 450
+set axi_input_delay 900
+set axi_output_delay 900
+
+set here [file dirname [info script]]
+source $here/clocks.sdc
+source $here/design.sdc
+
+source /opt/signoff/sdc.tcl
+source $here/request.sdc
+source $here/result.sdc
+source $here/axi.sdc
+source $here/scan.sdc

@@ -1,0 +1,18 @@
+set clk_period 10000
+set aclk_period 10000
+set scan_enable 1
+
+set core_input_delay 3000
+set core_output_delay 3000
+set axi_input_delay 3000
+set axi_output_delay 3000
+
+set here [file dirname [info script]]
+source $here/clocks.sdc
+source $here/design.sdc
+
+source /opt/signoff/sdc.tcl
+source $here/request.sdc
+source $here/result.sdc
+source $here/axi.sdc
+source $here/scan.sdc

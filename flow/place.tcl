@@ -1,0 +1,64 @@
+set flow [file dirname [info script]]
+source $flow/settings.tcl
+set build $::env(BUILD)
+
+source $flow/libraries.tcl
+read_db $build/stitch.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set_thread_count $threads
+
+# ports, limits and the scan_en tree
+# scan_en is held by case analysis, so repair leaves its net unbuffered unless told
+buffer_ports
+repair_design -case_ports
+detailed_placement
+
+# setup
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# reports
+set reports $build/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_worst_slack -max > $reports/place_wns.rpt
+report_tns > $reports/place_tns.rpt
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew input_pin} -format full_clock_expanded > $reports/place_paths.rpt
+# the layout tool's own failing-path table, from its hook
+if {[info exists ::env(REPORT_HOOK)]} {
+  source $::env(REPORT_HOOK)
+}
+report_design_area > $reports/place_area.rpt
+
+set counts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict incr counts memories
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    dict incr counts taps
+  } else {
+    dict incr counts cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      dict incr counts slvt
+    }
+  }
+}
+set file [open $reports/place_cells.rpt w]
+dict for {kind count} $counts {
+  puts $file "$kind $count"
+}
+close $file
+
+write_db $build/place.odb
+write_def $build/place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/place.v

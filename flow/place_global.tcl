@@ -1,0 +1,21 @@
+set flow [file dirname [info script]]
+source $flow/settings.tcl
+set build $::env(BUILD)
+
+source $flow/libraries.tcl
+read_db $build/pdn.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set_thread_count $threads
+
+global_placement -timing_driven -density $place_density
+
+# the placer leaves some of its new buffers in the notch, so the cells are put on legal sites
+# before the chains are laid by location
+detailed_placement
+
+report_worst_slack -max
+write_db $build/global.odb
+write_def $build/global.def
