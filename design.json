@@ -64,7 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=writes",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=shared",
       "+test=deep",
       "+test=errors",

@@ -129,7 +129,8 @@ requests taken before the reset.
    * - 2
      - Invalid adjacency entry: type 0, or a group with a member count of 0.
    * - 3
-     - Chain too deep: the fourth entry read is a group.
+     - Chain too deep: the fourth entry read is a valid group. A group of
+       no members read at level 4 gives status 2.
 
 On a status other than 0 the prefix is all zero and the length is 0.
 

@@ -236,12 +236,12 @@ Figures
      - Measured
    * - ``walkers``
      - 10 to 16
-     - 12
+     - 16
    * - ``one_level_per_kcycle``
      - 995 or more
      - 1000
    * - ``two_level_per_kcycle``
-     - 995 or more (with 12 walkers)
+     - 995 or more (12 walkers or more)
      - 998
    * - ``one_level_writes_per_kcycle``
      - 871 or more
@@ -253,11 +253,12 @@ Figures
      - 125
      - 125
 
-The figures were measured on the RTL in the working tree before its first
-commit. The slot use is taken between ``COMMAND`` writes that are accepted
-while the command queue is full, so it counts the slots that commands retire.
-A run fails when a rate falls more than 0.5% below its target, so the
-workload and writes runs also guard the throughput.
+The figures were measured on the RTL in the working tree before it was
+committed, built with 16 walkers. With 12 walkers the rates were the same. The
+slot use is taken between ``COMMAND`` writes that are accepted while the
+command queue is full, so it counts the slots that commands retire. A run
+fails when a rate falls more than 0.5% below its target, so the workload and
+writes runs also guard the throughput.
 
 Not checked
 -----------
@@ -272,7 +273,7 @@ Not checked
   rewrite current values, so the check is only that nothing else changed.
 * The exact cycle at which a fence clears. The runs bound it only by their
   time-outs.
-* Unaligned register addresses, and walker counts other than the build's.
+* Walker counts other than the build's.
 * A group of count 0 read at level 4 is expected to end with status 2
   (invalid entry) rather than 3. The interface does not state which of the two
   rules comes first.
