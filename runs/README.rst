@@ -1,0 +1,62 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at SS in
+``func`` with estimated wires and ideal clocks until a clock tree exists.
+Hold, overflow and DRC count are given once a run reaches the step that
+produces them. Area is the placed design area, macros included (44,090 um2 of
+it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - ``first-place``
+     - before ``71ee63f`` (uncommitted RTL, 12 walkers)
+     - detailed placement
+     - -140.5
+     - -438.1
+     - not run
+     - not run
+     - not run
+     - 50,597
+     - first-place.rst
+   * - ``walkers-12``
+     - ``71ee63f``
+     - detailed placement
+     - +19.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 51,273
+     - walkers.rst
+   * - ``walkers-16``
+     - ``71ee63f`` with 16 walkers
+     - detailed placement
+     - +19.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 52,482
+     - walkers.rst
+   * - ``trial-place``
+     - ``314b115``
+     - detailed placement
+     - +19.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 52,485
+     - trial-place.rst
