@@ -429,11 +429,14 @@ holds no cell, wire, via, pin or supply strap of the resolver, on any layer.
      - 11,172
 
 The macros take 44,090 um2. The core is sized so that macros and standard
-cells fill 46% of the L at the start of placement. With about 8,000 um2 of
-cells the L is about 113,000 um2, and its bounding rectangle about
-458 x 330 um, which leaves a north part 220 um tall and a west leg 115 um
-wide. The first layout uses these figures, and the outline is fixed at RTL
-freeze from the measured cell area.
+cells fill 46% of the L at the start of placement. The plan assumed about
+8,000 um2 of cells, an L of about 113,000 um2 and a bounding rectangle of
+about 458 x 330 um. On that outline the first placement of the full design
+filled 47.9% of the L after global placement and scan stitching, because scan
+flops, port buffers and taps bring the cells to about 10,300 um2. The outline
+is therefore 468 x 337 um, an L of 118,290 um2, which the run ``die-468``
+fills to 46.0% at the same point and 46.1% after repair. That leaves a north
+part 225 um tall and a west leg 117 um wide.
 
 Data flows from west to east along the north part:
 

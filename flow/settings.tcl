@@ -4,8 +4,8 @@ set memories {fakeram7_2048x39 fakeram_256x64 fakeregfile_32x46 fakeram7_256x256
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # floorplan
-set die_width 458.0
-set die_height 330.0
+set die_width 468.0
+set die_height 337.0
 set core_margin 2.7
 set macro_halo 2.0
 set session_west_gap 5.0
