@@ -60,3 +60,13 @@ it).
      - not run
      - 52,485
      - trial-place.rst
+   * - ``die-468``
+     - ``f137f65`` with a 468 x 337 um outline (now ``2209e0a``)
+     - detailed placement
+     - +20.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 54,495 (46.1% of the L)
+     - die-468.rst
