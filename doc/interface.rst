@@ -347,6 +347,18 @@ lookup whose session record was read before that point has made its
 encapsulation read. Software must see the bit clear before it reuses a freed
 encapsulation or adjacency record for another subscriber.
 
+The bit clears within 8 ``aclk`` cycles of the later of two events: the
+command write being taken, and the first offer of the result of the last
+lookup taken before that write. A read of ``STATUS`` whose address is taken
+after that returns bit 0 clear. The bound holds when no other command is
+queued and no lookup is taken in the 8 ``aclk`` cycles after the command
+write. It is made of up to 5 ``aclk`` cycles until the fence's update slot has
+passed (one slot period of 8 ``clk`` cycles, and the register that carries the
+queue head into the ``clk`` domain), 2 to return its completion and remove it
+from the queue, and 1 for the read. Every older lookup makes its
+encapsulation read before its result is offered, so once that result is out
+the lookups add nothing to the bound.
+
 Record formats
 --------------
 

@@ -70,11 +70,12 @@ result. A request of an open class may instead match its other allowed
 result. A class is closed when the testbench reads ``STATUS`` with the fence
 bit clear, and requests taken after that must match exactly.
 
-The AXI4-Lite master offers address and data together and can write in every
-``aclk`` cycle. Reads are made one at a time. Its valids are held low while
-``s_axi_aresetn`` is low. All stimulus changes on the falling edge of ``clk``,
-where every rising-edge update has settled, so the testbench behaves alike in
-two-state and four-state simulators.
+The AXI4-Lite master offers address and data together, except in the held
+writes of the axi run, and can write in every ``aclk`` cycle. Reads are made
+one at a time. Its valids are held low while ``s_axi_aresetn`` is low. All
+stimulus changes on the falling edge of ``clk``, where every rising-edge update
+has settled, so the testbench behaves alike in two-state and four-state
+simulators.
 
 A run passes when it ends with ``BENCH PASS``. A mismatch prints the request
 and both results field by field, and the run then ends with ``BENCH FAIL``.
@@ -115,8 +116,10 @@ Runs
 ----
 
 The runs below are the entries of the testbench's plusargs list. The times
-are the processor seconds of the Verilator build on the RTL, about 0.4 s for
-all ten runs.
+are the processor seconds of the Verilator build on the RTL, about 0.65 s for
+all ten runs. The sign-off's bench check, which also builds the testbench,
+took from 29 s to 48 s of wall time as the load of the machine changed, nearly
+all of it in the Verilator build.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +138,7 @@ all ten runs.
        steady state.
      -
      - 3840
-     - 0.05
+     - 0.07
    * - ``writes``
      - The workload's lookups with an update in every slot, written back to
        back. Session rewrites run with the one-level phase and encapsulation
@@ -144,7 +147,7 @@ all ten runs.
        do not change. Measures both lookup rates and the slot use.
      - R6, R7, R8
      - 4080
-     - 0.06
+     - 0.07
    * - ``resets``
      - From a random start state, traffic at full rate while ``s_axi_aresetn``
        alone, then both resets, then ``rst_n`` alone are asserted at their
@@ -162,17 +165,25 @@ all ten runs.
    * - ``shared``
      - All sessions on one shared next hop, then all on one shared group, at
        full rate (at least 995 results per 1000 cycles). Groups with a member
-       in their own bank, in the same and in the other macro.
+       in their own bank, in the same and in the other macro. Then, for each
+       bank in turn, two-level lookups whose group and member both lie in that
+       bank, with no entry read by two sessions, so that the bank is the
+       bottleneck with a queue of waiting walkers. Each bank must run at its
+       limit of 500 lookups per 1000 cycles, within 0.5%.
      - R1
-     - 2850
-     - 0.04
+     - 9320
+     - 0.15
    * - ``deep``
      - Sustained four-level chains and chains ended by depth (status 3) at
        full request rate, then mixed with short chains so that results
-       finish out of order, with and without result back-pressure.
+       finish out of order, with and without result back-pressure. Last,
+       four-level chains whose third level is a group of 13 to 63 members,
+       with hashes that put the member product just below or just above a
+       member boundary, so that an error in any partial product of any walker
+       selects a neighbouring member.
      - R2
-     - 3830
-     - 0.05
+     - 5110
+     - 0.09
    * - ``errors``
      - Invalid sessions, type 0 entries and groups of count 0 at every level,
        a group at level 4, and a group whose members wrap past the top of the
@@ -180,32 +191,40 @@ all ten runs.
        being taken), then random back-pressure and request gaps.
      -
      - 2440
-     - 0.03
+     - 0.04
    * - ``fence``
      - A fence behind a full collector must stay busy while results are held
-       back. A fence behind three encapsulation updates and a session update
-       must not clear before the session is new. A record released behind a
-       fence and given to another session under traffic and back-pressure
-       must never give a mixed result. Records rewritten under traffic give
-       the whole old or the whole new record, and of two commands to one
-       record the later wins.
+       back, and must clear within the interface's bound of 8 ``aclk`` cycles
+       once the last older result has been offered. A fence behind three
+       encapsulation updates and a session update must not clear before the
+       session is new. A record released behind a fence and given to another
+       session under traffic and back-pressure must never give a mixed
+       result. Records rewritten under traffic give the whole old or the whole
+       new record, and of two commands to one record the later wins. Last,
+       eight fences with no lookup in flight, written at different phases of
+       the slot period, must each clear within 8 ``aclk`` cycles.
      - R5, S1
-     - 2500
+     - 2610
      - 0.04
    * - ``updates``
      - Records written with all ones and then with most bits cleared, in all
        three tables and the source MAC, so that a write that ORs data in
        fails. A cycle of 33 sessions of every outcome, so that each collector
-       entry is reused by lookups of another kind.
+       entry is reused by lookups of another kind. Then, under that traffic,
+       records in every macro of the three tables: in each macro a row and
+       the rows that differ from it in one address bit, so that a stuck or
+       shorted address pin merges two records. The adjacency part adds groups
+       of 1, 2, 4, 8, 16 and 32 members in every bank. All 96 new sessions are
+       then looked up twice.
      - R9
-     - 1980
-     - 0.03
+     - 5310
+     - 0.08
    * - ``nested``
      - An ECMP group of two LAG groups of two links, a LAG group of three
        ECMP groups of three, and three levels of groups of two. Every link
        that the model reaches over the stream's hashes must be reached.
      - S2
-     - 1210
+     - 1200
      - 0.02
    * - ``axi``
      - Reset values, byte strobes on every staging and MAC register,
@@ -214,12 +233,15 @@ all ten runs.
        read-only registers, a read and a write in the same cycle, commands
        built from strobed writes and with upper index bits set, a
        ``COMMAND`` write without go. Address before data and data before
-       address, four responses held (a fifth write must wait), a read held
-       while a second waits, writes in consecutive cycles. With ``rst_n``
-       held, four queued commands must show in ``STATUS`` and no further
-       write may be taken.
+       address with partial strobes, where the master changes the idle
+       channel's payload while the lone beat is held, and a whole write
+       follows in the next cycle. Four responses held (a fifth write must
+       wait), twice, once starting with SLVERR and once with OKAY, so that
+       every response entry holds both. A read held while a second waits,
+       writes in consecutive cycles. With ``rst_n`` held, four queued
+       commands must show in ``STATUS`` and no further write may be taken.
      -
-     - 800
+     - 870
      - 0.01
 
 The resets run is given ``+verilator+rand+reset+2`` so that Verilator starts
@@ -228,51 +250,150 @@ it from random register and memory contents.
 Figures
 -------
 
+The first six figures are printed as ``FIGURE`` lines and taken by the
+sign-off. The others are printed by their runs and checked there.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Run
      - Target
      - Measured
    * - ``walkers``
+     - ``workload``
      - 10 to 16
      - 16
    * - ``one_level_per_kcycle``
+     - ``workload``
      - 995 or more
      - 1000
    * - ``two_level_per_kcycle``
+     - ``workload``
      - 995 or more (12 walkers or more)
      - 998
    * - ``one_level_writes_per_kcycle``
+     - ``writes``
      - 871 or more
      - 875
    * - ``two_level_writes_per_kcycle``
+     - ``writes``
      - 871 or more
      - 875
    * - ``update_slots_per_kcycle``
+     - ``writes``
      - 125
      - 125
+   * - Lookups per 1000 cycles with both levels in one bank
+     - ``shared``
+     - 497.5 or more, in each bank
+     - 505 in each bank
+   * - Fence clear after the last older result, full collector
+     - ``fence``
+     - 8 ``aclk`` cycles or less
+     - 0
+   * - Fence clear after its write, nothing in flight
+     - ``fence``
+     - 8 ``aclk`` cycles or less
+     - 7
 
-The figures were measured on the RTL in the working tree before it was
-committed, built with 16 walkers. With 12 walkers the rates were the same. The
-slot use is taken between ``COMMAND`` writes that are accepted while the
-command queue is full, so it counts the slots that commands retire. A run
-fails when a rate falls more than 0.5% below its target, so the workload and
-writes runs also guard the throughput.
+The figures were measured on the RTL in the working tree, built with 16
+walkers. With 12 walkers the rates of the first table were the same. The slot
+use is taken between ``COMMAND`` writes that are accepted while the command
+queue is full, so it counts the slots that commands retire. A run fails when a
+rate falls more than 0.5% below its target, so the workload, writes and shared
+runs also guard the throughput. The one-bank rate settles at exactly 500
+when measured over 4000 cycles after 1000 of settling. The run's own window of
+600 cycles starts 200 cycles into the phase and reads 505. The fence times are counted
+from the later event to the first ``STATUS`` read that saw the bit clear, so
+they include up to one read of polling.
+
+Mutants
+-------
+
+The sign-off draws 30 mutants over the whole RTL and 20 more in its control
+logic, and the runs must catch 85% and 70% of them. The default draw is seed
+1, and ``--seed 2`` and ``--seed 3`` give two more. The counts below were
+taken before and after the one-bank, edge, spread, held-write, response and
+fence-bound checks were added. A mutant that a proof shows to be equivalent
+is replaced, and is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All, before
+     - All, now
+     - Control, before
+     - Control, now
+   * - Seed 1
+     - 28 of 30
+     - 29 of 30
+     - 17 of 20
+     - 19 of 20
+   * - Seed 2
+     - 25 of 30 (fails)
+     - 28 of 30
+     - 20 of 20
+     - 20 of 20
+   * - Seed 3
+     - 23 of 30 (fails)
+     - 29 of 30
+     - 18 of 20
+     - 19 of 20
+
+The former survivors are now caught as follows:
+
+* A stuck address pin of an encapsulation, session or adjacency macro, and a
+  stuck bit in the member-count compare of one bank, by the spread tables of
+  the updates run.
+* A grant to a walker in the cycle of an update write to its bank, by the
+  adjacency writes of the same step, which run under traffic.
+* A round-robin state that no longer moves, in three banks, by the one-bank
+  phases of the shared run, in which lookups then stop.
+* A stuck bit of one walker's partial member product, by the edge phase of
+  the deep run.
+* A write-data holding register that follows the bus, and a write response
+  entry that keeps its old status, by the axi run.
+* An in-flight count that never falls, by the fence bound.
+
+Six survivors are left, and none changes what the runs can see:
+
+* The write address register of an adjacency bank loaded in every cycle
+  except the write cycle (seed 1 and seed 3, banks 1 and 0). The update
+  engine presents the queue head from before its slot until the command
+  leaves the queue, so the address in the cycle before the write is the one
+  written. An assertion added for the purpose (write address and data equal
+  to those of the cycle before, whenever a bank writes) held in all ten runs.
+* The write clock of the collector's context macro inverted (seed 2), so that
+  a context is written half a cycle early. An entry is written when its
+  session record is read and is read only at its commit, after its result,
+  and an assertion showed that no cycle does both for one entry.
+* Three changes of arbitration order (seed 1, walker 9 at bank 1. Seed 2,
+  walkers 6 and 9 at bank 3. Seed 3, walker 11). The first two leave the bank
+  without a winner for one cycle when these walkers meet another fresh
+  request and no walker is waiting at that bank. A waiting walker is always
+  granted, so the lost cycle falls only when the bank has slack. The third
+  ranks walker 11's first-level reads as member reads, which only reorders
+  fresh requests. The one-bank phases, with the bank saturated, run at 505
+  lookups per 1000 cycles with each of them. Single lookups finish a cycle
+  later, and the specification does not fix latency to the cycle.
 
 Not checked
 -----------
 
 * The scan path. ``scan_out`` is tied low in the RTL and is a chain output in
   a netlist, so it is not compared.
-* Latency. Only the order and content of results and the rates are checked.
+* Latency. Only the order and content of results and the rates are checked,
+  so an arbitration order that delays one read by a cycle is not seen, as
+  with three of the survivors under Mutants.
 * ``res_data`` and the AXI4-Lite read data while their valid is low.
 * Requests withdrawn before they are taken. The testbench always holds an
   offered request, as the interface asks.
 * Whether a command abandoned by ``s_axi_aresetn`` took effect. Those commands
   rewrite current values, so the check is only that nothing else changed.
-* The exact cycle at which a fence clears. The runs bound it only by their
-  time-outs.
+* The exact cycle at which a fence clears. The runs check only the bound of
+  8 ``aclk`` cycles that the interface gives.
 * Walker counts other than the build's.
 * A group of count 0 read at level 4 is expected to end with status 2
   (invalid entry) rather than 3. The interface does not state which of the two

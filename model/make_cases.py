@@ -9,7 +9,7 @@ from resolver_model import (  # noqa: E402
     ADJACENCY_ENTRIES, ENCAP_ENTRIES, SESSION_ENTRIES, TABLE_ADJACENCY,
     TABLE_ENCAP, TABLE_FENCE, TABLE_SESSION, TYPE_ECMP, TYPE_LAG, Registers, Tables,
     command_word, encap_record, field, group_entry, invalid_entry, mask, next_hop_entry,
-    request_word, session_record,
+    request_word, rotl16, session_record,
 )
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -373,6 +373,21 @@ def shared():
     case.stream("one_level", requests(one_level, 256))
     case.stream("two_level", requests(two_level, 256))
     case.stream("same_bank", requests(bank, 128))
+
+    # both levels of every lookup in one bank, with no entry shared between sessions
+    for bank in range(4):
+        pointers = []
+        for _ in range(32):
+            member_index = case.adjacency_index(lambda i, bank=bank: i % 4 == bank)
+            program.adjacency(member_index, case.random_next_hop())
+            index = case.adjacency_index(lambda i, bank=bank: i % 4 == bank)
+            program.adjacency(index, case.random_group(1, member_index))
+            pointers.append(index)
+        # the stream repeats, so each session comes back only after every other one and no
+        # two walkers read the same entry
+        order = sessions(32, pointers)
+        rng.shuffle(order)
+        case.stream(f"bank{bank}", [(request_word(index, case.hash()), CLASS_STRICT) for index in order])
     case.write()
 
 
@@ -478,6 +493,31 @@ def deep():
     case.stream("mixed", [(request_word(pick([(deep_sessions, 0.5), (too_deep_sessions, 0.2),
                                               (short_sessions, 0.3)]), case.hash()),
                            CLASS_STRICT) for _ in range(384)])
+
+    # Two groups of one lead to a wide group at level 3, so that every walker is busy. The hash puts
+    # the product just below or just above a member boundary, where a wrong partial product moves it.
+    base = case.adjacency_block(63)
+    for offset in range(63):
+        program.adjacency(base + offset, case.random_next_hop())
+    edge_sessions = {}
+    for count in (63, 45, 27, 13):
+        entry = case.random_group(count, base)
+        for _ in range(2):
+            index = case.adjacency_index()
+            program.adjacency(index, entry)
+            entry = case.random_group(1, index)
+        index = case.adjacency_index()
+        program.adjacency(index, entry)
+        edge_sessions[count] = sessions(4, [index])
+    requests = []
+    for _ in range(384):
+        count = rng.choice(list(edge_sessions))
+        boundary = rng.randrange(1, count) << 16
+        product = boundary - 1 if rng.random() < 0.5 else boundary + count - 1
+        rotated = product // count
+        requests.append((request_word(rng.choice(edge_sessions[count]), rotl16(rotated, 6)),
+                         CLASS_STRICT))
+    case.stream("edges", requests)
     case.write()
 
 
@@ -689,7 +729,63 @@ def updates():
     assert len(cycle) == 33
     case.stream("reuse", [(request_word(cycle[number % 33], case.hash()), CLASS_STRICT)
                           for number in range(264)])
+    spread(case)
     case.write()
+
+
+def address_pairs(case, used, macros, row_bits, index_of):
+    """For every macro, a row and each row that differs from it in one address bit."""
+    indices = []
+    for macro in range(macros):
+        while True:
+            row = case.rng.getrandbits(row_bits)
+            rows = [row] + [row ^ 1 << bit for bit in range(row_bits)]
+            block = [index for other in rows for index in index_of(macro, other)]
+            if not used.intersection(block):
+                break
+        used.update(block)
+        indices += block
+    return indices
+
+
+def spread(case):
+    # a stuck or swapped address pin of any macro makes two of these records one
+    rng = case.rng
+    reuse_before = [case.tables.lookup(request) for _, _, _, request in case.streams["reuse"]]
+    program = case.program("spread_tables")
+
+    encaps = address_pairs(case, case.encap_used, 4, 8,
+                           lambda macro, row: (macro << 9 | row << 1, macro << 9 | row << 1 | 1))
+    for index in encaps:
+        program.encap(index, case.random_encap())
+
+    hops = address_pairs(case, case.adjacency_used, 8, 8,
+                         lambda macro, row: ((macro >> 2) << 10 | row << 2 | macro % 4,))
+    for index in hops:
+        program.adjacency(index, case.random_next_hop())
+
+    # groups of every single-bit member count in every bank, over one block of next hops
+    base = case.adjacency_block(32)
+    for offset in range(32):
+        program.adjacency(base + offset, case.random_next_hop())
+    groups = []
+    for bank in range(4):
+        for count in (1, 2, 4, 8, 16, 32):
+            index = case.adjacency_index(lambda i, bank=bank: i % 4 == bank)
+            program.adjacency(index, case.random_group(count, base))
+            groups.append(index)
+
+    sessions = address_pairs(case, case.session_used, 8, 11, lambda macro, row: (macro << 11 | row,))
+    pointers = hops + groups
+    rng.shuffle(pointers)
+    for number, index in enumerate(sessions):
+        program.session(index, case.random_session(encaps[number % len(encaps)], pointers[number]))
+
+    reuse_after = [case.tables.lookup(request) for _, _, _, request in case.streams["reuse"]]
+    assert reuse_after == reuse_before, "the spread tables changed a lookup of the traffic"
+    requests = [(request_word(index, case.hash()), CLASS_STRICT) for index in sessions * 2]
+    rng.shuffle(requests)
+    case.stream("spread", requests)
 
 
 def axi():

@@ -178,6 +178,8 @@ module resolver_tb;
   logic [17:0] sequence_number = '0;
   int requests_taken = 0;
   int results_checked = 0;
+  int watched_results = -1;
+  int watched_edge = 0;
   int alternates_seen = 0;
   int discarded = 0;
   int stalled_cycles = 0;
@@ -267,6 +269,7 @@ module resolver_tb;
     // result
     if (clock_armed && res_valid === 1'b1 && res_ready) begin
       check_result(res_data);
+      if (results_checked == watched_results) watched_edge = edge_number;
       if (edge_number >= window_start && edge_number < window_end) window_results++;
     end
 
@@ -328,6 +331,7 @@ module resolver_tb;
   int ar_handshakes = 0;
   int r_handshakes = 0;
   int command_handshakes = 0;
+  int aw_edge = 0;
   int w_edge = 0;
   int ar_edge = 0;
   int command_edge = 0;
@@ -386,7 +390,10 @@ module resolver_tb;
     end
 
     // requests
-    if (s_axi_awvalid && s_axi_awready === 1'b1) aw_handshakes++;
+    if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+      aw_handshakes++;
+      aw_edge = edge_number;
+    end
     if (s_axi_wvalid && s_axi_wready === 1'b1) begin
       b_expected.push_back(offer_response);
       w_handshakes++;
@@ -614,6 +621,41 @@ module resolver_tb;
       end
     end
     cycles = cycle - start;
+  endtask
+
+  // fence clear bound, in aclk cycles
+  localparam int FENCE_BOUND = 8;
+
+  // the bound runs from the command write, or from the result of the last older lookup if that comes later
+  task automatic wait_fence_bound(int older_results, output int cycles);
+    logic [31:0] status;
+    bit done;
+    int start;
+    int from_edge;
+
+    start = cycle;
+    watched_results = older_results;
+    watched_edge = 0;
+    cycles = -1;
+    forever begin
+      read_status(status, done);
+      if (!done) break;
+      from_edge = results_checked < older_results ? -1 : watched_edge > command_edge ? watched_edge : command_edge;
+      if (!status[0]) begin
+        cycles = (ar_edge - from_edge) / 2;
+        break;
+      end
+      if (from_edge >= 0 && ar_edge >= from_edge + 2 * FENCE_BOUND) begin
+        fail($sformatf("the fence was still busy %0d aclk cycles after its write and the last older result",
+                       (ar_edge - from_edge) / 2));
+        break;
+      end
+      if (cycle - start > 5000) begin
+        fail("the fence did not clear");
+        break;
+      end
+    end
+    watched_results = -1;
   endtask
 
   int walkers = 0;
@@ -974,6 +1016,7 @@ module resolver_tb;
     phase("one_level", 200, 600, 100, 0, 1000);
     phase("two_level", 200, 600, 100, 0, 1000 * (walkers < 12 ? walkers : 12) / 12);
     phase("same_bank", 100, 300);
+    for (int bank = 0; bank < 4; bank++) phase($sformatf("bank%0d", bank), 200, 600, 100, 0, 500);
   endtask
 
   task automatic test_nested();
@@ -1013,6 +1056,7 @@ module resolver_tb;
     phase("deep", 300, 1000);
     phase("mixed", 200, 600);
     phase("mixed", 100, 600, 60);
+    phase("edges", 100, 400);
   endtask
 
   task automatic test_errors();
@@ -1041,6 +1085,8 @@ module resolver_tb;
     bit done;
     int cycles;
     int start;
+    int older;
+    int longest;
 
     case_name = "fence";
     cycle_limit = 20000;
@@ -1054,14 +1100,16 @@ module resolver_tb;
     start_traffic();
     start = cycle;
     while (stalled_cycles < 64 && cycle - start < 2000) clock_step();
+    traffic_on = 1'b0;
+    older = results_checked + pending.size();
     run_operation({OP_FENCE, 16'd0, 128'd0}, done);
     for (int read = 0; read < 12; read++) begin
       read_status(status, done);
       if (done && !status[0]) fail("the fence cleared while older lookups had not read their encapsulation");
     end
     ready_percent = 100;
-    wait_fence(cycles);
-    $display("fence behind a full collector cleared %0d cycles after the results flowed", cycles);
+    wait_fence_bound(older, cycles);
+    $display("fence behind a full collector cleared %0d aclk cycles after the last older result", cycles);
     stop_traffic();
     drain_results();
 
@@ -1109,7 +1157,17 @@ module resolver_tb;
     stop_traffic();
     drain_results();
     phase("after", 20, 40);
-    $display("fence: %0d results matched the record before its update", alternates_seen);
+
+    // fences with nothing in flight, at every phase of the slot period
+    longest = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      clock_step(offset);
+      run_operation({OP_FENCE, 16'd0, 128'd0}, done);
+      wait_fence_bound(results_checked, cycles);
+      if (cycles > longest) longest = cycles;
+    end
+    $display("fence: %0d results matched the record before its update, idle fences cleared within %0d aclk cycles",
+             alternates_seen, longest);
   endtask
 
   task automatic test_updates();
@@ -1123,57 +1181,107 @@ module resolver_tb;
     phase("zeros", 60, 60);
     phase("reuse", 100, 400);
     phase("reuse", 100, 400, 50);
+
+    // records spread over every macro, written under traffic and then looked up
+    load_stream("reuse");
+    start_traffic();
+    run_program("spread_tables");
+    stop_traffic();
+    drain_results();
+    phase("spread", 100, 200);
   endtask
 
-  task automatic address_before_data(bit address_first);
+  function automatic logic [31:0] strobe_mask(logic [3:0] strobes);
+    return {{8{strobes[3]}}, {8{strobes[2]}}, {8{strobes[1]}}, {8{strobes[0]}}};
+  endfunction
+
+  // the partner of a lone beat comes three cycles late, and a whole write follows it at once
+  task automatic held_write(bit address_first, logic [31:0] data, logic [3:0] strobes);
+    logic [31:0] previous;
+    logic [11:0] junk_address [3];
     int aw_mark;
     int w_mark;
     int start;
+    int fire_edge;
+    bit done;
 
+    junk_address = '{SRC_MAC_LO, DATA2, 12'h7FC};
+    previous = 32'hA5C3_0FF0 ^ data;
+    axi_write(DATA3, previous, 4'hF, OKAY, done);
     aclk_align();
     aw_mark = aw_handshakes;
     w_mark = w_handshakes;
     s_axi_awaddr = DATA3;
-    s_axi_wdata = address_first ? 32'h5A5A_0F0F : 32'hC3C3_A5A5;
-    s_axi_wstrb = 4'hF;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobes;
     offer_response = OKAY;
     aw_offer = address_first;
     w_offer = !address_first;
-    repeat (3) begin
-      aclk_step();
-      if (aw_handshakes != aw_mark) aw_offer = 1'b0;
-      if (w_handshakes != w_mark) w_offer = 1'b0;
-    end
-    aw_offer = aw_handshakes == aw_mark;
-    w_offer = w_handshakes == w_mark;
     start = aclk_edges;
-    while (aw_offer || w_offer) begin
+    while (aw_handshakes == aw_mark && w_handshakes == w_mark && aclk_edges - start < 50) aclk_step();
+    aw_offer = 1'b0;
+    w_offer = 1'b0;
+
+    // the held beat must not follow the bus
+    for (int step = 0; step < 3; step++) begin
+      s_axi_awaddr = junk_address[step];
+      s_axi_wdata = $urandom;
+      s_axi_wstrb = 4'(step) ^ ~strobes;
+      aclk_step();
+    end
+    if (address_first) begin
+      s_axi_wdata = data;
+      s_axi_wstrb = strobes;
+      w_offer = 1'b1;
+    end else begin
+      s_axi_awaddr = DATA3;
+      aw_offer = 1'b1;
+    end
+    while ((aw_offer || w_offer) && aclk_edges - start < 100) begin
       aclk_step();
       if (aw_handshakes != aw_mark) aw_offer = 1'b0;
       if (w_handshakes != w_mark) w_offer = 1'b0;
-      if (aclk_edges - start > 50) begin
-        fail($sformatf("a write whose %s came first was never completed", address_first ? "address" : "data"));
-        aw_offer = 1'b0;
-        w_offer = 1'b0;
-      end
     end
-    check_read(DATA3, address_first ? 32'h5A5A_0F0F : 32'hC3C3_A5A5, '1, OKAY);
+    if (aw_handshakes == aw_mark || w_handshakes == w_mark)
+      fail($sformatf("a write whose %s came first was never completed", address_first ? "address" : "data"));
+    fire_edge = address_first ? w_edge : aw_edge;
+
+    s_axi_awaddr = DATA2;
+    s_axi_wdata = ~data;
+    s_axi_wstrb = 4'hF;
+    aw_offer = 1'b1;
+    w_offer = 1'b1;
+    while ((aw_offer || w_offer) && aclk_edges - start < 150) begin
+      aclk_step();
+      if (aw_handshakes == aw_mark + 2) aw_offer = 1'b0;
+      if (w_handshakes == w_mark + 2) w_offer = 1'b0;
+    end
+    if (aw_edge != fire_edge + 2 || w_edge != fire_edge + 2)
+      fail("a whole write right after a held beat was not taken in the next cycle");
+    check_read(DATA3, (previous & ~strobe_mask(strobes)) | (data & strobe_mask(strobes)), '1, OKAY);
+    check_read(DATA2, ~data, '1, OKAY);
   endtask
 
-  task automatic response_backpressure();
+  // responses alternate, starting with SLVERR or with OKAY, so every held entry takes both
+  task automatic response_backpressure(bit error_first);
+    logic [11:0] unmapped [3];
+    logic [11:0] address;
+    logic [31:0] data;
     int mark;
     bit done;
 
+    unmapped = '{12'h044, 12'h0FC, 12'h7F0};
     s_axi_bready = 1'b0;
     mark = w_handshakes;
     fork
-      begin
-        axi_write(DATA0, 32'h0101_0101, 4'hF, OKAY, done);
-        axi_write(12'h044, 32'h8000_0000, 4'hF, SLVERR, done);
-        axi_write(DATA1, 32'h0202_0202, 4'hF, OKAY, done);
-        axi_write(12'h0FC, 32'hFFFF_FFFF, 4'hF, SLVERR, done);
-        axi_write(DATA2, 32'h0303_0303, 4'hF, OKAY, done);
-        axi_write(12'h7F0, 32'h1234_5678, 4'hF, SLVERR, done);
+      for (int write = 0; write < 6; write++) begin
+        if ((write % 2 == 0) != error_first) begin
+          address = DATA0 + 12'(4 * (write / 2));
+          data = 32'h0101_0101 * (write / 2 + 1);
+          axi_write(address, data, 4'hF, OKAY, done);
+        end else begin
+          axi_write(unmapped[write / 2], 32'h8000_0000 | 32'(write), 4'hF, SLVERR, done);
+        end
       end
       begin
         repeat (16) aclk_step();
@@ -1259,9 +1367,10 @@ module resolver_tb;
     start_up();
     run_program("registers");
     read_walkers();
-    address_before_data(1'b1);
-    address_before_data(1'b0);
-    response_backpressure();
+    held_write(1'b1, 32'h5A5A_0F0F, 4'b1011);
+    held_write(1'b0, 32'hC3C3_A5A5, 4'b0110);
+    response_backpressure(1'b0);
+    response_backpressure(1'b1);
     read_hold();
     back_to_back();
     queue_full();
