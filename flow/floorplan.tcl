@@ -82,12 +82,12 @@ set adjacency [memories_of fakeram_256x64]
 set west_column [expr {$session_east + $adjacency_west_gap}]
 set east_column [expr {$west_column + $bank_width + $walker_channel}]
 foreach name [lrange $adjacency 0 3] row {1 2 3 4} {
-  place_macro -macro_name $name -location [list $west_column [expr {$macro_top - $row * $bank_height}]] -orientation MY
+  place_macro -macro_name $name -location [list $west_column [expr {$macro_top - $row * $bank_height - ($row - 1) * $macro_stack_gap}]] -orientation MY
 }
 foreach name [lrange $adjacency 4 7] row {1 2 3 4} {
-  place_macro -macro_name $name -location [list $east_column [expr {$macro_top - $row * $bank_height}]] -orientation R0
+  place_macro -macro_name $name -location [list $east_column [expr {$macro_top - $row * $bank_height - ($row - 1) * $macro_stack_gap}]] -orientation R0
 }
-set adjacency_bottom [expr {$macro_top - 4 * $bank_height}]
+set adjacency_bottom [expr {$macro_top - 4 * $bank_height - 3 * $macro_stack_gap}]
 set walker_centre [expr {$west_column + $bank_width + $walker_channel / 2}]
 
 # collector: below the east column, pins toward the walker channel
@@ -107,8 +107,8 @@ if {$encap_west < $east_column + $bank_width + 2 * $macro_halo} {
   error "the encapsulation block overlaps the adjacency banks"
 }
 foreach name [memories_of fakeram7_256x256] location [list \
-    [list $encap_west [expr {$macro_top - $encap_height}]] [list $encap_west [expr {$macro_top - 2 * $encap_height}]] \
-    [list $encap_east [expr {$macro_top - $encap_height}]] [list $encap_east [expr {$macro_top - 2 * $encap_height}]]] {
+    [list $encap_west [expr {$macro_top - $encap_height}]] [list $encap_west [expr {$macro_top - 2 * $encap_height - $macro_stack_gap}]] \
+    [list $encap_east [expr {$macro_top - $encap_height}]] [list $encap_east [expr {$macro_top - 2 * $encap_height - $macro_stack_gap}]]] {
   place_macro -macro_name $name -location $location -orientation MY
 }
 

@@ -10,8 +10,10 @@ foreach memory $memories {
 }
 read_def $::env(DEF)
 
-# supplies left out, so the cells show; a quarter micron a pixel is about the height of a row
-save_image -resolution 0.25 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $::env(IMAGE)
+# supplies, fill and the lower routing layers left out, so the cells show under the wires;
+# a fifth of a micron a pixel draws each row
+set options [list {Nets/Power false} {Nets/Ground false} {{Instances/Physical/Fill cell} false}]
+foreach layer {M1 M2 M3} {
+  lappend options [list Layers/$layer false]
+}
+save_image -resolution 0.2 {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(IMAGE)

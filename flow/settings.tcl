@@ -16,6 +16,9 @@ set walker_channel 40.0
 set encap_column_gap 12.0
 set result_strip 30.0
 set macro_top_gap 1.0
+# stacked memories stand apart by six M4 tracks, because a pin 60 nm above a memory's lower edge
+# cannot be reached within the wide-metal spacing of an abutting memory's obstruction
+set macro_stack_gap 0.288
 set tap_distance 25
 set pin_horizontal_layer M4
 set pin_vertical_layer M5
@@ -47,5 +50,35 @@ set utilization_high 50
 set scan_chains 12
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# clock tree
+# each memory is fed from the tree where the clock arrives this far ahead of the registers' mean
+# at the slow corner, so that with its own buffer it is clocked slightly early and its 55 ps hold needs few buffers
+set corners {slow SS fast FF}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_clock_pins {clk rclk wclk}
+set memory_clock_lead 55
+# a feed further than this from its memory gets a repeater of about this delay at the slow corner
+set memory_clock_reach 40
+set memory_clock_repeater 25
+set clock_wire_layer M5
+set clock_slew 60
+set clock_skew 30
+
 # repair
 set setup_margin 0
+set hold_margin 6
+set hold_prefix hold_
+
+# routing
+# M6 and M7 carry the memory buses over the encapsulation block and have no pins to reach,
+# so they keep more of their tracks than the layers below
+set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
+# a gap is filled in the flavour of the cells beside it
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]

@@ -1,0 +1,112 @@
+set flow [file dirname [info script]]
+source $flow/settings.tcl
+set build $::env(BUILD)
+set final $build/final
+set reports $build/reports
+file mkdir $final $reports
+
+source $flow/corners.tcl
+source $flow/hold_buffers.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set_thread_count $threads
+
+set block [ord::get_db_block]
+
+# global routing; the router stops with an error on any overflow, so detailed routing never starts on one
+foreach {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $reports/route_congestion.rpt
+
+# repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_sdc $::env(SDC)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+puts "hold buffers: [name_hold_buffers $hold_prefix]"
+
+# antennas
+set antennas [check_antennas -report_file $reports/route_antennas_global.rpt]
+if {$antennas} {
+  repair_antennas -jumper_only
+  check_antennas -report_file $reports/route_antennas_repaired.rpt
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/route_global_wns.rpt
+report_worst_slack -min >> $reports/route_global_wns.rpt
+report_tns > $reports/route_global_tns.rpt
+write_db $build/global_route.odb
+write_def $build/global_route.def
+
+# detailed routing
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# fill, supplies, checks
+filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+check_antennas -report_file $reports/route_antennas.rpt
+drt::check_drc -output_file $reports/route_drc_filled.rpt
+
+write_db $final/resolver.odb
+write_def $final/resolver.def
+write_verilog -remove_cells $physical_cells $final/resolver.v
+
+# timing on the extracted wires, one extraction for both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/resolver.spef
+read_spef $final/resolver.spef
+report_worst_slack -max > $reports/route_wns.rpt
+report_worst_slack -min >> $reports/route_wns.rpt
+report_tns > $reports/route_tns.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/route_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/route_limits.rpt
+report_clock_latency -digits 1 > $reports/route_latency.rpt
+report_clock_skew -digits 1 > $reports/route_skew.rpt
+report_clock_skew -hold -digits 1 >> $reports/route_skew.rpt
+report_design_area > $reports/route_area.rpt
+
+set dbu [$block getDefUnits]
+set counts [dict create memories 0 physical 0 cells 0 hold_buffers 0]
+set areas [dict create cells 0.0 hold_buffers 0.0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    dict incr counts memories
+  } elseif {[$master getName] in $physical_cells} {
+    dict incr counts physical
+  } else {
+    dict incr counts cells
+    dict set areas cells [expr {[dict get $areas cells] + $area}]
+    if {[string match $hold_prefix* [$inst getName]]} {
+      dict incr counts hold_buffers
+      dict set areas hold_buffers [expr {[dict get $areas hold_buffers] + $area}]
+    }
+  }
+}
+set file [open $reports/route_cells.rpt w]
+dict for {kind count} $counts {
+  puts $file "$kind $count"
+}
+dict for {kind area} $areas {
+  puts $file [format "%s_area_um2 %.1f" $kind $area]
+}
+close $file
