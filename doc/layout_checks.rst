@@ -1,0 +1,198 @@
+Resolver layout checks
+======================
+
+The sign-off command times the resolver, checks its layout and runs the
+testbench on its netlists, but it does not trace the scan chains, does not
+follow unknown values through a netlist after reset, and holds the clock
+trees, the cell mix and the L-shaped outline to none of the specification's
+own limits. The project's own checks measure these. They judge the routed
+layout in ``build/resolver/final`` once it exists, and the placed layout
+until then.
+
+Running the checks
+------------------
+
+``make own-checks`` runs every check below, goes on past a failure, and fails
+if any check failed. ``make signoff`` runs it after the sign-off command,
+whatever that command's verdict. Each check fails when it cannot run, for
+example on a missing file, a line it does not understand, a crash or a
+time-out, and a simulation passes only on its closing pass line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Reads
+     - Limit
+   * - ``check-scan-shift``
+     - Every chain shifts a walking one and a walking zero from
+       ``scan_in[i]`` to ``scan_out[i]`` after exactly its length, with its
+       polarity
+     - netlist, chain record
+     - exact
+   * - ``check-reset-x``
+     - No control output is unknown after the shortest reset, idle and with
+       traffic, on the RTL and on the netlist
+     - RTL, netlist
+     - none unknown
+   * - ``check-clock-slew``
+     - Transition at every clock pin of both trees, in both modes, at SS,
+       TT and FF
+     - DEF, Liberty, SDC, parasitics
+     - 80 ps
+   * - ``check-cell-mix``
+     - SLVT share of the cells and hold-buffer share of the cell area
+     - DEF, LEF
+     - 35%, 10%
+   * - ``check-floorplan-final``
+     - The floorplan check on the final layout, utilization of the L
+       included
+     - DEF, LEF, layout settings
+     - 44% to 50%
+
+The layout is chosen with ``FINAL_DEF`` and the netlist with
+``FINAL_NETLIST``, for example ``make check-clock-slew
+FINAL_DEF=build/resolver/cts.def``. Results and logs are written to
+``build/checks``. Runs take about three minutes in all, most of it in the
+two clock slew runs.
+
+Scan chains
+-----------
+
+``scripts/scan_chains.py`` traces each chain through the netlist from its
+``scan_in`` port to its ``scan_out`` port. It passes through buffers, hold
+buffers and inverters, counts the scan flops and the inverters, and fails
+on a chain that forks, ends, loops or holds no flop, and on a scan flop that
+is on no chain. It compares each chain's length and end flops with the record
+that the flow writes when it stitches the chains (``scan_chains.txt``). Every
+scan flop has only an inverted output, so a chain inverts when its flops and
+inverters add up to an odd number.
+
+The trace writes a table of length and polarity for the testbench
+``tests/scan_shift_tb.sv``. With ``scan_en`` at 1 and both clocks at 100 MHz
+in phase, the testbench drives every chain with zeros and a single one, then
+with ones and a single zero, each part one longest chain and 24 cycles long.
+The netlist starts from unknown values. Each output is read just before
+every rising edge, and from the cycle equal to the chain's length on, every
+bit must equal the input of that many cycles earlier, inverted where the
+chain inverts. A failing chain is reported with the cycle and polarity at
+which the single one came out.
+
+The trace alone cannot see a fault in a cell's function, such as a scan
+enable that does not reach a flop or a clock gate that stays shut in shift.
+The simulation sees both.
+
+Outputs after reset
+-------------------
+
+``tests/reset_x_tb.sv`` holds both resets low from power-up for two ``aclk``
+cycles (four ``clk`` cycles), the minimum of the resolver interface, and
+then checks ``req_ready``, ``res_valid``, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
+before every rising edge of ``clk``. The run is 400 idle cycles, then a next
+hop, an encapsulation record and a session written over AXI4-Lite, a fence,
+reads of ``STATUS``, ``INFO`` and an unmapped address, and 48 lookups of the
+session with result back-pressure, then 400 more cycles. It passes when no
+checked output was unknown and every lookup was taken and answered. The
+clocks run at their functional periods, and the macros start unknown.
+
+The testbench is run on the RTL and on the netlist, with ``scan_en`` at 0.
+The RTL's own assertions run too. They are switched off by the reset ports,
+so an earlier assertion of the resets would not change the result, but a
+testbench that started with the resets high would see them fail on unknown
+state before the first reset.
+
+Clock slew
+----------
+
+``scripts/clock_slew.tcl`` is an OpenROAD script. It reads the layout, the
+Liberty of SS, TT and FF as three corners (the macros' typical view in each),
+the mode's SDC and ``set_propagated_clock``. Parasitics are the sign-off
+extraction (``build/signoff/resolver/parasitics``) when it is newer than the
+layout and the layout is the final one, and otherwise an estimate from
+placement with the platform's wire values and clock wires taken as the clock
+layer of the layout settings. The output names the parasitics it used, and
+``SLEW_SPEF_DIR`` can point it at another extraction, a folder with
+``SS.spef``, ``TT.spef`` and ``FF.spef``.
+
+The clock pins are found by following each clock's nets from its port
+through buffers, inverters, clock gates and any other combinational cell, to
+the clock pins of registers, latches and macros. Every input pin on those
+nets is checked, the tree buffers' inputs included. The worst rise or fall
+transition at each pin and corner is compared with the limit. A pin that no
+clock reaches fails as well, since its transition would read as zero.
+
+In shift mode the script removes the case analysis on ``scan_en``, because
+the timer passes no rising edge through a clock gate whose test enable is
+held at 1. The gated registers would otherwise be left out.
+
+The report ``build/checks/slew/MODE.rpt`` lists every violation by corner,
+the worst first, and the worst pin of each corner.
+
+Cell mix
+--------
+
+``scripts/cell_mix.py`` reads the components of the DEF and the cell sizes
+from the kit's LEF. The flavour of a cell is the suffix of its name (``_R``,
+``_L``, ``_SL``). Tap, fill and decap cells and the macros are left out of
+both shares. Hold buffers are the cells whose instance name begins with the
+prefix that the layout settings give (``hold_buffer_prefix``, or
+``hold_prefix``). A settings file that gives neither fails the check.
+
+Floorplan
+---------
+
+``scripts/check_floorplan.py`` is the floorplan check of the layout flow,
+run here on the final layout. Utilization counts every cell and macro but
+the fill and decap cells, taps and the tree and repair buffers included, so
+the window of the layout settings must still hold after the tree and
+routing.
+
+Bad cases
+---------
+
+``make own-checks-fail`` runs each check on a bad input and fails unless
+every one of them is turned down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Turned down by
+   * - ``check-scan-chains-fails``
+     - ``tests/cases/scan_chains_bad.v``, a chain that ends and a flop on no
+       chain
+     - the trace
+   * - ``check-scan-shift-fails``
+     - The netlist with the first scan flop's ``SE`` tied low (made by the
+       target)
+     - the shift testbench, whose trace passes
+   * - ``check-reset-x-fails``
+     - The RTL with the write responses of the AXI4-Lite slave left out of
+       reset (made by the target)
+     - the reset testbench
+   * - ``check-clock-slew-fails``
+     - The stitched layout, which has no clock tree
+     - the slew script
+   * - ``check-cell-mix-fails``
+     - ``tests/cases/cell_mix_bad.def`` with its own settings, four of nine
+       cells SLVT and three hold buffers
+     - both shares
+   * - ``check-floorplan-final-fails``
+     - ``tests/cases/floorplan_bad.def``
+     - the floorplan check
+
+Not checked
+-----------
+
+* Scan capture. Only shifting is simulated, and no pattern is captured from
+  the functional logic.
+* Timing in the simulations. Cells have no delays, so a hold fault in a
+  chain shows only in the sign-off timing of shift mode.
+* Clock slew from an extraction of the layout's own, when the sign-off
+  command has not yet extracted the final layout. The estimate from
+  placement ignores the routed wires.
+* The other control outputs' values. The reset check only asks that they be
+  known.

@@ -1,0 +1,2 @@
+# the cell mix case names its own hold buffers
+set hold_buffer_prefix hold_
