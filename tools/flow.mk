@@ -100,3 +100,18 @@ sim:
 	poppy sim -f $(BUILD)/sim/files.f --top resolver_tb --seed $(SIM_SEED) --threads $(THREADS) --build-threads $(THREADS) +test=$(SIM_TEST) > $(BUILD)/sim/$(SIM_TEST).log 2>&1 \
 	  || { tail -20 $(BUILD)/sim/$(SIM_TEST).log; exit 1; }
 	@tail -1 $(BUILD)/sim/$(SIM_TEST).log
+
+# clock trees, then repair at both corners behind them
+BACKEND := flow/corners.tcl flow/hold_buffers.tcl
+$(BUILD)/stamps/cts: $(BUILD)/place.odb flow/cts.tcl $(BACKEND) $(SETTINGS) $(SDC) FORCE
+	$(stamp)
+$(BUILD)/cts.odb: $(BUILD)/stamps/cts
+	$(call layout,SDC=constraints/func.sdc,flow/cts.tcl,cts)
+$(BUILD)/cts.def: $(BUILD)/cts.odb
+
+# global routing with repair, detailed routing and fill, up to the final database, DEF and netlist
+$(BUILD)/stamps/route: $(BUILD)/cts.odb flow/route.tcl $(BACKEND) $(SETTINGS) $(SDC) FORCE
+	$(stamp)
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/route
+	$(call layout,SDC=constraints/func.sdc,flow/route.tcl,route)
+$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/global_route.def: $(BUILD)/final/$(DESIGN).odb
