@@ -9,7 +9,7 @@ SDC := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl flow/libraries.tcl
 MODES := func shift
 
-.PHONY: all synth floorplan place early equivalence check-floorplan check-floorplan-fails picture ci-flow bench signoff model model-check function ci tools-check sim FORCE
+.PHONY: all synth floorplan place cts route final pictures congestion-picture early equivalence check-floorplan check-floorplan-fails picture ci-flow bench signoff model model-check function ci tools-check sim FORCE
 all: place
 
 # a stage is redone when the content of its inputs changes, whatever their dates
@@ -24,6 +24,20 @@ include tools/flow.mk
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/final/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds
+
+# the final layout as GDS with the kit's cells; the memories have no layout and keep only their pins
+KIT := $(FLOW_HOME)/platforms/asap7
+MEMORIES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,$(MEMORIES),$(KIT)/lef/$(memory).lef)
+CELL_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/merge_gds.py
+	$${PYTHON_EXE:-python3} scripts/merge_gds.py --def $< --top $(DESIGN) --tech $(KIT)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake.*' --out $@ \
+	  > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
 # floorplan and scan targets of a placed layout, the last one unless told
 CHECK_DEF ?= $(BUILD)/place.def
@@ -40,10 +54,22 @@ early: $(EARLY_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
 
 PICTURE_DEF ?= $(BUILD)/place.def
+PICTURE_NAME ?= place
 picture: $(PICTURE_DEF)
-	@mkdir -p runs
-	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$(abspath runs/$(DESIGN)_place.png) \
-	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	@mkdir -p runs $(BUILD)/logs
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$(abspath runs/$(DESIGN)_$(PICTURE_NAME).png) \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_$(PICTURE_NAME).log 2>&1
+
+# congestion of the layout that went to detailed routing, from the open router's own global routing
+congestion-picture: $(BUILD)/global_route.def
+	@mkdir -p runs $(BUILD)/logs
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/global_route.def IMAGE=$(abspath runs/$(DESIGN)_congestion.png) \
+	  openroad -no_splash -threads $(THREADS) -exit flow/congestion.tcl > $(BUILD)/logs/picture_congestion.log 2>&1
+
+pictures:
+	$(MAKE) picture
+	$(MAKE) picture PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_NAME=route
+	$(MAKE) congestion-picture
 
 # the flow through global placement and scan, with its checks
 ci-flow: $(foreach mode,$(MODES),$(BUILD)/checks/$(mode).ok)
@@ -69,7 +95,81 @@ function:
 
 ci: tools-check model-check function ci-flow
 
+# the sign-off command, then the own checks, whatever its verdict
 signoff:
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks || { [ $$status -ne 0 ] || status=1; }; exit $$status
+
+# own checks of what the sign-off command does not measure, on the routed layout,
+# or on the placed one until routing exists
+FINAL_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).def) $(BUILD)/place.def)
+FINAL_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v) $(BUILD)/place.v)
+CHECKS := build/checks
+SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9]*\).*/\1/p' flow/settings.tcl)
+OWN_CHECKS := check-scan-shift check-reset-x check-clock-slew check-cell-mix check-floorplan-final
+OWN_CASES := $(addsuffix -fails,check-scan-chains $(OWN_CHECKS))
+.PHONY: own-checks own-checks-fail check-scan-chains $(OWN_CHECKS) $(OWN_CASES) clock-slew-bad
+
+include tools/checks.mk
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed on $(FINAL_DEF)"
+
+# each check must turn down its bad case
+own-checks-fail:
+	@passed=""; for check in $(OWN_CASES); do \
+	  $(MAKE) --no-print-directory $$check || passed="$$passed $$check"; \
+	done; \
+	if [ -n "$$passed" ]; then echo "bad cases not turned down:$$passed"; exit 1; fi; \
+	echo "every own check turned down its bad case"
+
+check-scan-chains:
+	python3 scripts/scan_chains.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+	  --record $(BUILD)/scan_chains.txt --out $(CHECKS)/scan/chains.txt
+
+check-scan-chains-fails:
+	! python3 scripts/scan_chains.py --netlist tests/cases/scan_chains_bad.v --chains 2 --out $(CHECKS)/scan_bad/case.txt
+
+# clock slew in each mode at every corner. The sign-off extraction is read only for the layout it was made from
+SLEW_SPEF_DIR := $(if $(filter $(BUILD)/final/$(DESIGN).def,$(FINAL_DEF)),build/signoff/$(DESIGN)/parasitics)
+define clock_slew
+	@mkdir -p $(CHECKS)/slew
+	DEF=$(1) MODE=$(2) SDC=constraints/$(2).sdc SPEF_DIR=$(3) REPORT=$(CHECKS)/slew/$(4).rpt \
+	  timeout 900 openroad -no_splash -threads $(THREADS) -exit scripts/clock_slew.tcl > $(CHECKS)/slew/$(4).log 2>&1; \
+	  status=$$?; grep -E '^($(2) |parasitics|FAIL|clock slew check)' $(CHECKS)/slew/$(4).log; \
+	  [ $$status -eq 0 ] && grep -q 'clock slew check ($(2)): PASS' $(CHECKS)/slew/$(4).log
+endef
+
+check-clock-slew:
+	@status=0; for mode in $(MODES); do \
+	  $(MAKE) --no-print-directory clock-slew-$$mode || status=1; \
+	done; exit $$status
+
+clock-slew-%:
+	$(call clock_slew,$(FINAL_DEF),$*,$(SLEW_SPEF_DIR),$*)
+
+# the stitched layout has no clock tree yet
+check-clock-slew-fails:
+	test -f $(BUILD)/stitch.def
+	! $(MAKE) --no-print-directory clock-slew-bad
+	grep -q '^over ' $(CHECKS)/slew/bad.rpt
+
+clock-slew-bad:
+	$(call clock_slew,$(BUILD)/stitch.def,func,,bad)
+
+check-cell-mix:
+	python3 scripts/cell_mix.py --def $(FINAL_DEF) --settings flow/settings.tcl
+
+check-cell-mix-fails:
+	! python3 scripts/cell_mix.py --def tests/cases/cell_mix_bad.def --settings tests/cases/cell_mix_bad.tcl
+
+check-floorplan-final:
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl
+
+check-floorplan-final-fails: check-floorplan-fails
 
 FORCE:

@@ -70,3 +70,13 @@ it).
      - not run
      - 54,495 (46.1% of the L)
      - die-468.rst
+   * - ``first-route``
+     - ``8984e28`` with the back-end stages
+     - fill, final DEF and GDS
+     - +22.3 (sign-off)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 53,064 (46.6% of the L)
+     - first-route.rst
