@@ -47,7 +47,7 @@ test or run that covers it. A bench run is named by its plusargs.
      - Serious
      - ``req_ready`` is the ready register ANDed with ``rst_n``, with both
        pins side by side (79 ps port to port).
-     - ``test=resets``; the port-to-port path in every timing run
+     - ``test=resets``; the port-to-port path in every timing run (+22.3 ps at SS in ``first-route``)
    * - R5
      - Software moves session S off record A and gives A to session T. A
        lookup of S that read the old session record reads A after its
@@ -90,14 +90,14 @@ test or run that covers it. A bench run is named by its plusargs.
        55 ps inputs and the shift paths already need.
      - Minor
      - A0's flow names its hold buffers so that they can be counted.
-     - B0's share script (not yet built)
+     - ``scripts/cell_mix.py`` (hold-buffer share, 4.1% in ``first-route``), seen to fail on ``tests/cases/cell_mix_bad.def``
    * - R11
      - Each adjacency column is 168 um tall, so the walker loop spans more
        than the first plan said.
      - Minor
      - The plan bounds the distance from the crossbar's centre to any bank
        pin at about 100 um.
-     - The walker-loop paths of the first placement's timing report
+     - The walker-loop paths of ``trial-place`` (worst +32 ps at placement)
    * - C1
      - The limits file's 100,000 cells was read as relaxing the 50,000
        estimate.
@@ -112,7 +112,7 @@ test or run that covers it. A bench run is named by its plusargs.
      - Left as it is: B0's configuration includes A0's limits and places
        named clock entries ahead of the catch-all. Its constraints set the
        100 ps transition limit.
-     - B0's configuration (not yet built)
+     - B0's configuration, when the ECO is built
    * - S1
      - A fence that does not wait for the command queue clears while an older
        session update is still queued, so a lookup admitted after the fence
