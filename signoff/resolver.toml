@@ -1,6 +1,9 @@
 include = "signoff/resolver.limits.toml"
 design = "design.json"
 
+# aclk is divided from clk outside the block, and every aclk edge is a clk edge
+related_clocks = [["aclk", "clk"]]
+
 [files]
 synth = "build/resolver/synth/resolver.v"
 def = "build/resolver/final/resolver.def"
@@ -35,3 +38,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after the first global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0b00) or SLVERR (0b10), so the low bit of each response is always 0"
