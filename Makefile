@@ -89,9 +89,9 @@ model:
 model-check: model
 	git diff --exit-code --stat -- tests/cases
 
-# function, goals and mutants of the RTL
+# function, coverage, goals and mutants of the RTL
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,goals,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,goals,mutants --out build/signoff/function
 
 ci: tools-check model-check function ci-flow
 

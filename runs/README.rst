@@ -80,3 +80,13 @@ it).
      - 0
      - 53,064 (46.6% of the L)
      - first-route.rst
+   * - ``first-signoff``
+     - ``3d19610``
+     - whole sign-off
+     - +22.3
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 1,150 markers in two M4 rules
+     - 53,064
+     - first-signoff.rst
