@@ -95,8 +95,8 @@ function:
 
 ci: tools-check model-check function ci-flow
 
-# the sign-off command, then the own checks, whatever its verdict
-signoff:
+# the layout from a clean checkout to GDS, the sign-off command, then the own checks, whatever its verdict
+signoff: final
 	signoff run signoff/$(DESIGN).toml; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || { [ $$status -ne 0 ] || status=1; }; exit $$status
 

@@ -23,6 +23,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # the default via array between M6 and M7 breaks the cut spacing rule
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m7_cut_pitch
 
+# collector regfiles: at 6 um wide each is crossed by a single core strap of each net,
+# which carried all of its current, so they get M5 straps of their own at a finer pitch
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid regfiles -layer M5 -width $m5_width -spacing $m5_spacing -pitch $regfile_m5_pitch -offset $regfile_m5_offset
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
 # memories: their M4 supply pins are taken up by the M5 straps that cross them
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
