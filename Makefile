@@ -28,14 +28,14 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/final/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds
 
-# the final layout as GDS with the kit's cells; the memories have no layout and keep only their pins
+# the final layout as GDS with the kit's cells; the memories have no layout and stay empty
 KIT := $(FLOW_HOME)/platforms/asap7
 MEMORIES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach memory,$(MEMORIES),$(KIT)/lef/$(memory).lef)
 CELL_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/merge_gds.py
-	$${PYTHON_EXE:-python3} scripts/merge_gds.py --def $< --top $(DESIGN) --tech $(KIT)/KLayout/asap7.lyt \
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb scripts/merge_gds.py
+	$${PYTHON_EXE:-python3} scripts/merge_gds.py --def $(BUILD)/final/$(DESIGN).def --top $(DESIGN) --tech $(KIT)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake.*' --out $@ \
 	  > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 

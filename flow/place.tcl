@@ -13,6 +13,19 @@ set_thread_count $threads
 # ports, limits and the scan_en tree
 # scan_en is held by case analysis, so repair leaves its net unbuffered unless told
 buffer_ports
+
+# rst_n to req_ready
+# rst_n gates req_ready with only 79 ps between the two ports, and the repairs see that path about 50 ps
+# worse than sign-off in both directions. The req_ready buffer is made fast here, and the path is kept
+# as it stands, because hold repair would otherwise add a buffer that sign-off finds no need for
+set ready_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports req_ready]] -filter "direction == output"]]
+set reset_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports rst_n]] -filter "direction == input"]]
+replace_cell $ready_buffer $port_buffer
+set_dont_touch $ready_buffer
+set_dont_touch [get_nets -of_objects [get_ports {rst_n req_ready}]]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $ready_buffer -filter "direction == input"]]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $reset_buffer -filter "direction == output"]]
+
 repair_design -case_ports
 detailed_placement
 

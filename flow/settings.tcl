@@ -47,6 +47,7 @@ set top_routing_layer M7
 set place_density 0.60
 set utilization_low 44
 set utilization_high 50
+set port_buffer BUFx6f_ASAP7_75t_SL
 
 # scan
 set scan_chains 12

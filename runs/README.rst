@@ -90,3 +90,13 @@ it).
      - 1,150 markers in two M4 rules
      - 53,064
      - first-signoff.rst
+   * - ``layout-fix``
+     - ``1970ebc`` with the port buffer of ``req_ready``
+     - sign-off of the layout (DRC, LVS, drop, routing, timing)
+     - +20.6 (sign-off)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 52,962
+     - layout-fix.rst
