@@ -100,3 +100,13 @@ it).
      - 0
      - 52,962
      - layout-fix.rst
+   * - ``signoff-a0``
+     - ``972a472``
+     - whole sign-off, PASS
+     - +20.6
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 52,962
+     - signoff-a0.rst
