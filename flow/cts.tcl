@@ -111,8 +111,8 @@ foreach entry $memory_pins {
         set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
       }
     }
-    set repeated [expr {$distance > $memory_clock_reach * $dbu}]
-    set target [expr {[dict get $targets $clock] - $repeated * $memory_clock_repeater}]
+    set repeaters [expr {min(2, $distance / ($memory_clock_reach * $dbu))}]
+    set target [expr {[dict get $targets $clock] - $repeaters * $memory_clock_repeater}]
     set driver [$feed getFirstOutput]
     if {[llength [$feed getBTerms]] || [mid_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]] <= $target} {
       break
@@ -123,8 +123,22 @@ foreach entry $memory_pins {
   $iterm connect $feed
   insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list $name/[[$iterm getMTerm] getName]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name memory_clock -net_name memory_clock
-  if {$repeated} {
+  # a feed beyond twice the reach gets a second repeater halfway, since one repeater alone
+  # drove 145 um of wire at 88 ps of slew
+  if {$repeaters == 2} {
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    lassign $location feed_x feed_y
+    set halfway [list [expr {($feed_x + double($x) / $dbu) / 2}] [expr {($feed_y + double($y) / $dbu) / 2}]]
+    insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list [$buffer getName]/A] \
+      -location $halfway -buffer_name memory_clock -net_name memory_clock
+  }
+  if {$repeaters >= 1} {
+    set buffer [[[[[[$iterm getNet] getFirstOutput] getInst] findITerm A] getNet] getFirstOutput]
+    if {$repeaters == 1} {
+      set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    } else {
+      set buffer [$buffer getInst]
+    }
     insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list [$buffer getName]/A] \
       -location $location -buffer_name memory_clock -net_name memory_clock
   }

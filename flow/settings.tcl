@@ -61,7 +61,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_pins {clk rclk wclk}
 set memory_clock_lead 55
-# a feed further than this from its memory gets a repeater of about this delay at the slow corner
+# a feed further than this from its memory gets a repeater of about this delay at the slow corner, and one beyond twice this a second
 set memory_clock_reach 40
 set memory_clock_repeater 25
 set clock_wire_layer M5
