@@ -110,3 +110,13 @@ it).
      - 0
      - 52,962
      - signoff-a0.rst
+   * - ``memory-feeds``
+     - ``d1a7ad1``
+     - whole sign-off, PASS, own checks pass
+     - +19.7
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 52,473
+     - memory-feeds.rst

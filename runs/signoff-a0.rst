@@ -55,9 +55,8 @@ of the L (46.5%) passed. Clock slew failed at one pin::
   FAIL shift FF: 1 clock pins over 80 ps, the worst 81.8 ps at memory_clock19041/A
 
 (the same in ``func``). ``memory_clock19041`` is the buffer in front of one
-memory's clock pin. Its input is fed from a register-tree net, and the
-layout fixes moved the placement so that this feed now runs further than in
-``first-route``, where the worst pin read 65.6 ps. The flow gives a feed a
-repeater only beyond 40 um (``memory_clock_reach``), and this one stays under
-that with too much load. The miss stands in ``signoff/pending`` as
-``clock_slew``.
+memory's clock pin. The flow feeds each memory from a register-tree net
+chosen for its arrival, and gives a feed beyond 40 um (``memory_clock_reach``)
+one repeater at the feed's end. Two encapsulation memories were fed from
+nets 133 and 145 um away, so one repeater drove over 100 um of wire. The
+run ``memory-feeds`` mends this.

@@ -5,20 +5,20 @@ resolver,bench_two_level_per_kcycle,998
 resolver,bench_two_level_writes_per_kcycle,875
 resolver,bench_update_slots_per_kcycle,125
 resolver,bench_walkers,16
-resolver,cell_area_um2,8366.06
+resolver,cell_area_um2,8383.24
 resolver,core_area_um2,153368
 resolver,die_area_um2,157716
 resolver,excepted_endpoints,0
 resolver,exceptions,1
-resolver,hold_slack_ns,0.005766
+resolver,hold_slack_ns,0.001858
 resolver,one_level_rate_pct,100
 resolver,one_level_writes_rate_pct,100
 resolver,period_ns,0.909
-resolver,power_mw,111.356
-resolver,setup_slack_ns,0.020642
+resolver,power_mw,111.281
+resolver,setup_slack_ns,0.019651
 resolver,synth_cells,38066
 resolver,timed_endpoints,48128
 resolver,two_level_rate_pct,99.8
 resolver,two_level_writes_rate_pct,100
 resolver,update_slot_use_pct,100
-resolver,wire_length_um,618869
+resolver,wire_length_um,618533
