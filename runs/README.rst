@@ -118,5 +118,5 @@ it).
      - +1.9 (FF)
      - 0
      - 0
-     - 52,473
+     - 52,979
      - memory-feeds.rst

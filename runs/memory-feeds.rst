@@ -55,7 +55,7 @@ layout was rebuilt from the clock tree on (``make final``, commit
 Own checks on this layout: scan shift through all twelve chains, known
 controls after reset (RTL and netlist), clock slew in both modes at SS, TT
 and FF, cell mix and floorplan all passed. The sign-off report's lines are
-in ``excerpts/signoff-a0.txt``.
+in ``excerpts/memory-feeds.txt``.
 
 The hold slack at FF is now 1.9 ps against an uncertainty of 5 ps. Stepping
 B0 raises the hold uncertainty to 10 ps, so its ECO starts with hold misses
