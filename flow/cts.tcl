@@ -125,21 +125,16 @@ foreach entry $memory_pins {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name memory_clock -net_name memory_clock
   # a feed beyond twice the reach gets a second repeater halfway, since one repeater alone
   # drove 145 um of wire at 88 ps of slew
+  set load [[[$iterm getNet] getFirstOutput] getInst]
   if {$repeaters == 2} {
-    set buffer [[[$iterm getNet] getFirstOutput] getInst]
     lassign $location feed_x feed_y
     set halfway [list [expr {($feed_x + double($x) / $dbu) / 2}] [expr {($feed_y + double($y) / $dbu) / 2}]]
-    insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list [$buffer getName]/A] \
+    insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list [$load getName]/A] \
       -location $halfway -buffer_name memory_clock -net_name memory_clock
+    set load [[[[$load findITerm A] getNet] getFirstOutput] getInst]
   }
   if {$repeaters >= 1} {
-    set buffer [[[[[[$iterm getNet] getFirstOutput] getInst] findITerm A] getNet] getFirstOutput]
-    if {$repeaters == 1} {
-      set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    } else {
-      set buffer [$buffer getInst]
-    }
-    insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list [$buffer getName]/A] \
+    insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list [$load getName]/A] \
       -location $location -buffer_name memory_clock -net_name memory_clock
   }
   dict set memory_buffers $name [$iterm getNet]
