@@ -68,6 +68,11 @@ macro_mw.fakeregfile_32x46 = 0.6
 [routing]
 top_layer = "M7"
 
+# outline: the L of a 468 x 337 um bounding rectangle, sized for 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 157716
+
 # throughput, measured by the testbench in phases of one depth
 [[goal]]
 figure = "bench_walkers"
