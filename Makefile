@@ -96,9 +96,10 @@ model:
 model-check: model
 	git diff --exit-code --stat -- tests/cases
 
-# function, coverage, goals and mutants of the RTL
+# function, coverage and mutants of the RTL. The goals wait for a whole run, since the outline is measured
+# only on a layout; the bench's workload and writes runs fail on their own below the throughput targets
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,goals,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci: tools-check model-check function ci-flow
 
