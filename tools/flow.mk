@@ -67,7 +67,7 @@ $(BUILD)/checks/%.ok: $(BUILD)/stamps/checks_%
 $(BUILD)/stamps/place: $(BUILD)/stitch.odb flow/place.tcl tools/place_reports.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 $(BUILD)/place.odb: $(BUILD)/stamps/place
-	$(call layout,SDC=constraints/func.sdc REPORT_HOOK=tools/place_reports.tcl,flow/place.tcl,place)
+	$(call layout,SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc REPORT_HOOK=tools/place_reports.tcl,flow/place.tcl,place)
 $(BUILD)/place.def $(BUILD)/place.v: $(BUILD)/place.odb
 
 # equivalence of a netlist of the flow with the RTL, scan held off and its outputs left out
@@ -103,26 +103,26 @@ sim:
 
 # clock trees, then repair at both corners behind them
 BACKEND := flow/corners.tcl flow/hold_buffers.tcl
-$(BUILD)/stamps/cts: $(BUILD)/place.odb flow/cts.tcl $(BACKEND) $(SETTINGS) $(SDC) FORCE
+$(BUILD)/stamps/cts: $(BUILD)/place.odb flow/cts.tcl tools/hold_missed.tcl $(BACKEND) $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts
-	$(call layout,SDC=constraints/func.sdc,flow/cts.tcl,cts)
+	$(call layout,SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc HOLD_HOOK=tools/hold_missed.tcl,flow/cts.tcl,cts)
 $(BUILD)/cts.def: $(BUILD)/cts.odb
 
 # global routing with repair, detailed routing and fill, up to the final database, DEF and netlist
-$(BUILD)/stamps/route: $(BUILD)/cts.odb flow/route.tcl $(BACKEND) $(SETTINGS) $(SDC) FORCE
+$(BUILD)/stamps/route: $(BUILD)/cts.odb flow/route.tcl tools/hold_missed.tcl $(BACKEND) $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/route
-	$(call layout,SDC=constraints/func.sdc,flow/route.tcl,route)
+	$(call layout,SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc HOLD_HOOK=tools/hold_missed.tcl,flow/route.tcl,route)
 $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/global_route.def: $(BUILD)/final/$(DESIGN).odb
 
 # stepping B0: the hold and transition change, made on A0's routed database
 B0_SDC := $(wildcard constraints/b0/*.sdc)
-$(BUILD_B0)/stamps/eco: $(BUILD)/final/$(DESIGN).odb flow/eco_b0.tcl flow/extraction.tcl tools/eco_hold.tcl $(BACKEND) $(SETTINGS) $(SDC) $(B0_SDC) FORCE
+$(BUILD_B0)/stamps/eco: $(BUILD)/final/$(DESIGN).odb flow/eco_b0.tcl flow/extraction.tcl tools/hold_missed.tcl $(BACKEND) $(SETTINGS) $(SDC) $(B0_SDC) FORCE
 	$(stamp)
 $(BUILD_B0)/final/$(DESIGN).odb: $(BUILD_B0)/stamps/eco
 	@mkdir -p $(BUILD_B0)/logs
-	BUILD=$(BUILD_B0) START=$(BUILD)/final/$(DESIGN).odb SDC=constraints/b0/func.sdc HOLD_HOOK=tools/eco_hold.tcl \
+	BUILD=$(BUILD_B0) START=$(BUILD)/final/$(DESIGN).odb SDC=constraints/b0/func.sdc SHIFT_SDC=constraints/b0/shift.sdc HOLD_HOOK=tools/hold_missed.tcl \
 	  $(LAYOUT) -exit flow/eco_b0.tcl \
 	  > $(BUILD_B0)/logs/eco.log 2>&1 || { tail -30 $(BUILD_B0)/logs/eco.log; exit 1; }
 $(BUILD_B0)/final/$(DESIGN).def $(BUILD_B0)/final/$(DESIGN).v: $(BUILD_B0)/final/$(DESIGN).odb
