@@ -1,7 +1,3 @@
-# scan_en selects the scan path of every flop and opens every clock gate,
-# so each mode holds it at its own value
-set_case_analysis $scan_enable [get_ports scan_en]
-
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_max_transition 140 [current_design]

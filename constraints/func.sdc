@@ -1,6 +1,5 @@
 set clk_period 909
 set aclk_period 1818
-set scan_enable 0
 
 set core_input_delay 350
 set core_output_delay 450
@@ -10,6 +9,9 @@ set axi_output_delay 900
 set here [file dirname [info script]]
 source $here/clocks.sdc
 source $here/design.sdc
+
+# scan_en selects the scan path of every flop and opens every clock gate: functional mode holds it off
+set_case_analysis 0 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl
 source $here/request.sdc

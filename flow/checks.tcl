@@ -20,12 +20,6 @@ if {[llength $messages]} {
   lappend failures "constraints: [join $messages {; }]"
 }
 
-# the timer passes no rising edge through a clock gate whose test enable is held at 1,
-# so the shift check frees scan_en to time the gated registers
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -171,9 +171,18 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# scan_en is constant under case analysis, which hides the slew of its tree from repair until it is freed
+# shift mode times scan_en from its port, so its tree gets slew and hold repair there;
+# the other paths were repaired in functional mode, so only ends that miss are taken
+read_sdc $::env(SHIFT_SDC)
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 repair_design
+set repair_hold_margin $hold_margin
+if {[info exists ::env(HOLD_HOOK)]} {
+  source $::env(HOLD_HOOK)
+} else {
+  repair_timing -hold -hold_margin $repair_hold_margin
+}
 read_sdc $::env(SDC)
 
 detailed_placement

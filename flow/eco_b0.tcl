@@ -44,19 +44,25 @@ foreach {layers adjustment} $routing_adjustments {
 }
 global_route -start_incremental
 
-# transition at 100 ps; scan_en is constant under case analysis, which hides the slew
-# of its tree from repair until it is freed
+# transition at 100 ps, under the shift constraints, where the scan_en tree is timed too
 # this extraction reads some long nets up to 10% faster than sign-off's, so repair keeps that in hand
+read_sdc $::env(SHIFT_SDC)
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
-read_sdc $::env(SDC)
 
-# hold with the aging margin in the uncertainty; only the ends that miss it are repaired
-set eco_hold_margin 3
-if {[info exists ::env(HOLD_HOOK)]} {
-  source $::env(HOLD_HOOK)
-} else {
-  repair_timing -hold -hold_margin $eco_hold_margin
+# hold with the aging margin in the uncertainty, in shift mode and then in functional mode;
+# only the ends that miss it are repaired
+set repair_hold_margin 3
+foreach sdc [list $::env(SHIFT_SDC) $::env(SDC)] {
+  read_sdc $sdc
+  if {$sdc eq $::env(SHIFT_SDC)} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  if {[info exists ::env(HOLD_HOOK)]} {
+    source $::env(HOLD_HOOK)
+  } else {
+    repair_timing -hold -hold_margin $repair_hold_margin
+  }
 }
 puts "hold buffers: [name_hold_buffers $hold_prefix]"
 
@@ -131,5 +137,12 @@ report_worst_slack -max > $reports/eco_wns.rpt
 report_worst_slack -min >> $reports/eco_wns.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_limits.rpt
+
+# shift mode, with scan_en timed from its port
+read_sdc $::env(SHIFT_SDC)
 unset_case_analysis [get_ports scan_en]
-report_check_types -max_slew -violators > $reports/eco_limits_scan_en.rpt
+read_spef $final/resolver.spef
+report_worst_slack -max > $reports/eco_wns_shift.rpt
+report_worst_slack -min >> $reports/eco_wns_shift.rpt
+report_checks -path_delay min -from [get_ports scan_en] -group_path_count 5 -format full_clock_expanded > $reports/eco_hold_scan_en.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_limits_shift.rpt

@@ -11,7 +11,11 @@ set_dont_use $dont_use
 set_thread_count $threads
 
 # ports, limits and the scan_en tree
-# scan_en is held by case analysis, so repair leaves its net unbuffered unless told
+# functional mode holds scan_en, so port buffering and the first repair read the shift constraints,
+# in which its net is timed like any other. Constraints that are read add to those in force,
+# so the functional case analysis is lifted by hand, here and wherever the modes change
+read_sdc $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 
 # rst_n to req_ready
@@ -26,7 +30,8 @@ set_dont_touch [get_nets -of_objects [get_ports {rst_n req_ready}]]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $ready_buffer -filter "direction == input"]]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $reset_buffer -filter "direction == output"]]
 
-repair_design -case_ports
+repair_design
+read_sdc $::env(SDC)
 detailed_placement
 
 # setup

@@ -30,8 +30,19 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# shift mode times scan_en from its port, so its tree gets slew and hold repair there;
+# the other paths were repaired in functional mode, so only ends that miss are taken
+read_sdc $::env(SHIFT_SDC)
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
 repair_design
+set repair_hold_margin $hold_margin
+if {[info exists ::env(HOLD_HOOK)]} {
+  source $::env(HOLD_HOOK)
+} else {
+  repair_timing -hold -hold_margin $repair_hold_margin
+}
 read_sdc $::env(SDC)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
@@ -110,3 +121,12 @@ dict for {kind area} $areas {
   puts $file [format "%s_area_um2 %.1f" $kind $area]
 }
 close $file
+
+# shift mode, with scan_en timed from its port
+read_sdc $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
+read_spef $final/resolver.spef
+report_worst_slack -max > $reports/route_wns_shift.rpt
+report_worst_slack -min >> $reports/route_wns_shift.rpt
+report_checks -path_delay min -from [get_ports scan_en] -group_path_count 5 -format full_clock_expanded > $reports/route_hold_scan_en.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/route_limits_shift.rpt

@@ -37,12 +37,6 @@ foreach corner $slew_corners {
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# the timer passes no rising edge through a clock gate whose test enable is held at 1,
-# so shift mode frees scan_en to reach the gated registers
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # parasitics: the sign-off extraction when it is newer than the layout, else an estimate
 set extracted 1
 set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : ""}]
