@@ -60,3 +60,22 @@ check-reset-x-fails: $(CELL_COPIES)
 	! cmp -s rtl/resolver_axi_slave.sv $(BROKEN_SLAVE)
 	$(call file_list,$(CHECKS)/reset_bad/rtl.f,tests/reset_x_tb.sv $(subst rtl/resolver_axi_slave.sv,$(BROKEN_SLAVE),$(RTL)))
 	$(call simulate_fails,$(CHECKS)/reset_bad/rtl,reset_x_tb,,RESET X,is [xz]|checked|ERROR: tests)
+
+# the workload and writes runs on a copy whose ingress idles one cycle in sixteen, which must end
+# on a failed rate and on nothing else
+RATE_BAD := $(CHECKS)/rate_bad
+.PHONY: bench-rate-fails
+bench-rate-fails:
+	@mkdir -p $(RATE_BAD)
+	patch -s -o - rtl/resolver_ingress.sv tests/cases/ingress_slow.patch > $(RATE_BAD)/resolver_ingress.sv
+	printf '%s\n' $(subst rtl/resolver_ingress.sv,$(RATE_BAD)/resolver_ingress.sv,$(RTL)) \
+	  $(filter %.sv,$(SIM_MODELS)) tb/resolver_tb.sv > $(RATE_BAD)/files.f
+	echo '-v $(filter %.v,$(SIM_MODELS))' >> $(RATE_BAD)/files.f
+	@for test in workload writes; do \
+	  timeout 600 poppy sim -f $(RATE_BAD)/files.f --top resolver_tb --seed 1 --threads $(THREADS) \
+	    --build-threads $(THREADS) +test=$$test > $(RATE_BAD)/$$test.log 2>&1; \
+	  grep -E '^(FIGURE|ERROR)' $(RATE_BAD)/$$test.log; \
+	  tail -1 $(RATE_BAD)/$$test.log | grep -q '^BENCH FAIL' || { echo "$$test did not fail"; exit 1; }; \
+	  grep -q '^ERROR.*_per_kcycle is' $(RATE_BAD)/$$test.log || { echo "$$test failed on no rate"; exit 1; }; \
+	  ! grep '^ERROR' $(RATE_BAD)/$$test.log | grep -v '_per_kcycle is' || { echo "$$test failed on more than its rates"; exit 1; }; \
+	done
