@@ -71,7 +71,8 @@
       "+test=fence",
       "+test=updates",
       "+test=nested",
-      "+test=axi"
+      "+test=axi",
+      "+test=priority"
     ]
   },
   "spec": "doc/specification.rst",

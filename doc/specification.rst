@@ -128,6 +128,17 @@ is free again ten cycles after taking a two-level lookup. The grant mask
 returns to the walker as a register, and the arbiter ignores the walkers in
 its own registered mask, so a walker is never granted twice for one request.
 
+When several walkers request one bank in a cycle, the arbiter serves first a
+read that lost in the previous cycle, then a member read (levels 2 to 4), then
+a first-level read, and among equals the walker that it served longest ago. A
+member read that meets only first-level reads that have not waited is
+therefore granted in its first cycle, and its lookup finishes as if it were
+alone. A first-level read that meets one such member read of another entry is
+granted in the next cycle, so its lookup takes exactly one cycle longer than
+alone. Results still leave in request order, so an older lookup can hold
+either result back. Member reads go first because the next lookup's read joins
+a waiting group read, while a waiting member read holds its walker.
+
 Member selection
 ~~~~~~~~~~~~~~~~
 

@@ -62,9 +62,13 @@ switched on only after that, because a netlist or a random start has no
 meaningful outputs before reset.
 
 The lookup side offers requests from the loaded stream, one per cycle unless
-gaps are asked for, and holds each request until it is taken. The tag of a
-request is a scrambled sequence number, so every result can be traced to its
-request even though streams repeat. Every result taken is compared with the
+gaps are asked for, and holds each request until it is taken. An idle entry,
+which the testbench writes into a stream itself, leaves the port without a
+request for one cycle, so a schedule built of requests and idle entries fixes
+the cycle of every request while ``req_ready`` stays high. The cycles from each
+request's handshake to its result's handshake are recorded for the run that
+checks them. The tag of a request is a scrambled sequence number, so every
+result can be traced to its request even though streams repeat. Every result taken is compared with the
 next expected one in order, with the request's tag put into the model's
 result. A request of an open class may instead match its other allowed
 result. A class is closed when the testbench reads ``STATUS`` with the fence
@@ -116,9 +120,9 @@ Runs
 ----
 
 The runs below are the entries of the testbench's plusargs list. The times
-are the processor seconds of the Verilator build on the RTL, about 0.65 s for
-all ten runs. The sign-off's bench check, which also builds the testbench,
-took from 29 s to 48 s of wall time as the load of the machine changed, nearly
+are the processor seconds of the Verilator build on the RTL, about 1.3 s for
+all eleven runs. The sign-off's bench check, which also builds the testbench,
+took from 29 s to 54 s of wall time as the load of the machine changed, nearly
 all of it in the Verilator build.
 
 .. list-table::
@@ -135,19 +139,20 @@ all of it in the Verilator build.
        session macros and sharing four groups and a few next hops. Phases of
        one-level and two-level chains at full request rate with results
        always taken. Measures the walkers and both rates over 1000 cycles in
-       steady state.
+       steady state, and fails when a rate is below 99.5% of its target.
      -
      - 3840
-     - 0.07
+     - 0.04
    * - ``writes``
      - The workload's lookups with an update in every slot, written back to
        back. Session rewrites run with the one-level phase and encapsulation
        rewrites with the two-level phase. Updates write records with their
        own values or write halves of words that no lookup reads, so results
-       do not change. Measures both lookup rates and the slot use.
+       do not change. Measures both lookup rates and the slot use, and fails
+       when one of them is below 99.5% of its target.
      - R6, R7, R8
      - 4080
-     - 0.07
+     - 0.05
    * - ``resets``
      - From a random start state, traffic at full rate while ``s_axi_aresetn``
        alone, then both resets, then ``rst_n`` alone are asserted at their
@@ -215,9 +220,13 @@ all of it in the Verilator build.
        the rows that differ from it in one address bit, so that a stuck or
        shorted address pin merges two records. The adjacency part adds groups
        of 1, 2, 4, 8, 16 and 32 members in every bank. All 96 new sessions are
-       then looked up twice.
+       then looked up twice. Last, four entries of each bank, two in each
+       macro, are written by commands in consecutive update slots, bank after
+       bank, and each is read back by a one-level lookup of its own session.
+       The same entries are then written again with new values in the reverse
+       order within each bank and read back again.
      - R9
-     - 5310
+     - 5880
      - 0.08
    * - ``nested``
      - An ECMP group of two LAG groups of two links, a LAG group of three
@@ -243,6 +252,23 @@ all of it in the Verilator build.
      -
      - 870
      - 0.01
+   * - ``priority``
+     - The order in which a bank serves a member read and a first-level group
+       read that meet there, for every ordered pair of walkers that the
+       schedule can reach, in each of the four banks. A two-level lookup whose
+       member entry lies in the bank under test is placed on the first walker,
+       and a four-level lookup whose first entry, a group, lies in that bank
+       follows five cycles later on the second walker, so that its group read
+       meets the member read. Fillers of one to four levels in the two other
+       banks hold the walkers below, and the pairs are ordered so that the
+       group lookup's walker comes after the member lookup's walker in the
+       bank's round robin. Each lookup is first timed alone. The group lookup
+       must take exactly one cycle more than alone, and the member lookup as
+       long as alone or, where an older result holds it back, the cycle after
+       that result.
+     -
+     - 46480
+     - 0.55
 
 The resets run is given ``+verilator+rand+reset+2`` so that Verilator starts
 it from random register and memory contents.
@@ -300,13 +326,64 @@ sign-off. The others are printed by their runs and checked there.
 The figures were measured on the RTL in the working tree, built with 16
 walkers. With 12 walkers the rates of the first table were the same. The slot
 use is taken between ``COMMAND`` writes that are accepted while the command
-queue is full, so it counts the slots that commands retire. A run fails when a
-rate falls more than 0.5% below its target, so the workload, writes and shared
-runs also guard the throughput. The one-bank rate settles at exactly 500
+queue is full, so it counts the slots that commands retire. The writes run
+also checks the slot use of each of its two phases. The one-bank rate settles
+at exactly 500
 when measured over 4000 cycles after 1000 of settling. The run's own window of
 600 cycles starts 200 cycles into the phase and reads 505. The fence times are counted
 from the later event to the first ``STATUS`` read that saw the bit clear, so
 they include up to one read of polling.
+
+Rate check
+----------
+
+The workload and writes runs fail on their own when a rate is below 99.5% of
+its target, as the sign-off goals would. Each rate that falls short is
+reported with its figure name, its value, how far it is below the target in
+percent, and the least value that passes. The two-level targets use the
+walker count read from ``INFO``. The ``FIGURE`` lines are printed before the
+check, so a failing run still hands its figures to the sign-off.
+
+``make bench-rate-fails`` applies ``tests/cases/ingress_slow.patch`` to a copy
+of the ingress under the build folder, so that it issues nothing in one cycle
+of sixteen, and runs the workload and writes runs on that copy in the
+simulator. The target passes only when both runs end with ``BENCH FAIL``,
+report a failed rate and report nothing else. The RTL is not changed. The
+last run gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Slowed ingress
+     - Report
+   * - ``one_level_per_kcycle``
+     - 1000
+     - 938
+     - 6.20% below
+   * - ``two_level_per_kcycle``
+     - 1000
+     - 937
+     - 6.30% below
+   * - ``one_level_writes_per_kcycle``
+     - 875
+     - 812
+     - 7.20% below
+   * - ``two_level_writes_per_kcycle``
+     - 875
+     - 875
+     - passes
+   * - ``update_slots_per_kcycle``
+     - 125
+     - 125
+     - passes
+
+With updates in every slot the two-level phase is held at seven in eight by
+the skipped commits, and the idle ingress cycle falls within that limit, so
+that figure does not move. The counter that idles the ingress starts from the
+ingress's reset, and the idle cycle is placed away from the update slot,
+since in the slot the ingress does not issue anyway.
 
 Mutants
 -------
@@ -357,36 +434,64 @@ The former survivors are now caught as follows:
   entry that keeps its old status, by the axi run.
 * An in-flight count that never falls, by the fence bound.
 
-Six survivors are left, and none changes what the runs can see:
+Six survivors were left after those checks. The last whole sign-off run of
+the default draw left two of them, mutants 27 and 103.
 
-* The write address register of an adjacency bank loaded in every cycle
-  except the write cycle (seed 1 and seed 3, banks 1 and 0). The update
-  engine presents the queue head from before its slot until the command
-  leaves the queue, so the address in the cycle before the write is the one
-  written. An assertion added for the purpose (write address and data equal
-  to those of the cycle before, whenever a bank writes) held in all ten runs.
+Mutant 27 holds walker 9's member bit at 0 where bank 1 ranks walker 9
+against walker 11, so that neither goes first when walker 9 reads a member
+and walker 11 a group, and the bank grants nothing in that cycle. The
+resolver specification now fixes the order and the latency in that case
+(section Resolution level), and the priority run checks it for every pair of
+walkers that its schedule can reach. Run with the new testbench on the
+mutated netlist of that sign-off run, the priority run fails on it:
+
+.. code-block:: text
+
+   ERROR cycle 23845: bank 1, member read of walker 9 against walker 11: the group lookup took 39 cycles, expected 38, one more than alone
+   BENCH FAIL: priority with 1 errors
+
+Mutant 103 loads the write address register of adjacency bank 1 in every
+cycle except the write cycle, so that a write takes the address of the cycle
+before. It survives all eleven runs, the bank writes of the updates run
+included. The update engine takes a command only when the queue head has been
+valid for two cycles, and the head leaves the queue only after its write, so
+the address in the cycle before a write is always the address written. A
+probe of every bank's write address in all eleven runs found no write whose
+address differed from that of the cycle before, except one in the first cycle
+of the resets run's random start, before the reset acted. The head can change
+in that cycle only while ``scan_en`` is high, which opens the command queue's
+clock gates, and the interface holds ``scan_en`` at 0 in functional
+operation. Whether the sign-off's proof leaves ``scan_en`` free, which would
+explain why it did not replace the mutant, was not checked.
+
+The whole mutant check was not run again after these changes, and neither
+were the draws of seeds 2 and 3. Their survivors from the earlier runs were
+these:
+
 * The write clock of the collector's context macro inverted (seed 2), so that
   a context is written half a cycle early. An entry is written when its
   session record is read and is read only at its commit, after its result,
   and an assertion showed that no cycle does both for one entry.
-* Three changes of arbitration order (seed 1, walker 9 at bank 1. Seed 2,
-  walkers 6 and 9 at bank 3. Seed 3, walker 11). The first two leave the bank
-  without a winner for one cycle when these walkers meet another fresh
-  request and no walker is waiting at that bank. A waiting walker is always
-  granted, so the lost cycle falls only when the bank has slack. The third
-  ranks walker 11's first-level reads as member reads, which only reorders
-  fresh requests. The one-bank phases, with the bank saturated, run at 505
-  lookups per 1000 cycles with each of them. Single lookups finish a cycle
-  later, and the specification does not fix latency to the cycle.
+* Changes of arbitration order (seed 2, walkers 6 and 9 at bank 3, and seed
+  3, walker 11, whose first-level reads are ranked as member reads). The
+  first leave the bank without a winner for one cycle when these walkers meet
+  another fresh request. Whether the priority run catches them is not known.
+* The write address register of adjacency bank 0 (seed 3), as mutant 103.
 
 Not checked
 -----------
 
 * The scan path. ``scan_out`` is tied low in the RTL and is a chain output in
   a netlist, so it is not compared.
-* Latency. Only the order and content of results and the rates are checked,
-  so an arbitration order that delays one read by a cycle is not seen, as
-  with three of the survivors under Mutants.
+* Latency, except where the priority run times a member read against a group
+  read. Elsewhere only the order and content of results and the rates are
+  checked.
+* In the priority run, the member read of walker 15 against the group reads
+  of walkers 1 to 14, and that of walker 5 against walker 15. With one
+  request per cycle and at most four levels, no schedule of this kind holds
+  the walkers below them for long enough.
+* The order of two fresh group reads, or of a read that waited against a
+  member read, at one bank.
 * ``res_data`` and the AXI4-Lite read data while their valid is low.
 * Requests withdrawn before they are taken. The testbench always holds an
   offered request, as the interface asks.

@@ -76,6 +76,7 @@ class Case:
         self.programs = {}
         self.streams = {}
         self.results = {}
+        self.plans = {}
         self.session_used = set()
         self.adjacency_used = set()
         self.encap_used = set()
@@ -178,6 +179,8 @@ class Case:
         for name, entries in self.streams.items():
             lines = [f"{kind:02x}{other:04x}{expected:04x}{request:012x}"
                      for kind, other, expected, request in entries]
+            write_hex(f"{self.name}_{name}.hex", [f"{len(lines):x}"] + lines)
+        for name, lines in self.plans.items():
             write_hex(f"{self.name}_{name}.hex", [f"{len(lines):x}"] + lines)
         if self.results:
             lines = [f"{value:080x}" for value in self.results]
@@ -730,7 +733,29 @@ def updates():
     case.stream("reuse", [(request_word(cycle[number % 33], case.hash()), CLASS_STRICT)
                           for number in range(264)])
     spread(case)
+    bank_rewrites(case)
     case.write()
+
+
+def bank_rewrites(case):
+    # entries of one bank written in consecutive update slots, in both macros, then read back
+    program = case.program("bank_tables")
+    encap = case.encap_index()
+    program.encap(encap, case.random_encap())
+    entries = [case.adjacency_index(lambda i, bank=bank, macro=macro: i % 4 == bank and i >> 10 == macro)
+               for bank in range(4) for macro in (0, 1, 0, 1)]
+    sessions = [case.session_index() for _ in entries]
+    for session, index in zip(sessions, entries):
+        program.session(session, case.random_session(encap, index))
+    requests = [(request_word(session, case.hash()), CLASS_STRICT) for session in sessions * 2]
+
+    for name in ("bank_writes", "bank_rewrites"):
+        writes = case.program(name)
+        for bank in range(4):
+            group = entries[4 * bank:4 * bank + 4]
+            for index in group if name == "bank_writes" else reversed(group):
+                writes.adjacency(index, case.random_next_hop())
+        case.stream(name.replace("writes", "reads"), requests)
 
 
 def address_pairs(case, used, macros, row_bits, index_of):
@@ -882,6 +907,151 @@ def axi():
     case.write()
 
 
+# Lookups of the priority case, by their code in a plan slot. The bank under test is b, the member
+# lookup reads its group in bank b + 1, fillers of one to four levels run in banks b + 2 and b + 3.
+IDLE_SLOT = 0
+MEMBER_LOOKUP = 1
+GROUP_LOOKUP = 2
+LONG_FILLER = 3
+SHORT_FILLER = 7
+PLAN_SLOTS = 24
+MEMBER_SLOT = 15
+
+
+def priority_plan(member_walker, group_walker, walkers=16):
+    """Requests that put the member lookup on walker w and the group lookup on walker j, or None.
+
+    Times count in request cycles from the member lookup, which the group lookup follows at 5. A walker
+    loaded at time t with d levels is free again from t + 5d. A long filler is free from 6 to 10, so it
+    holds its walker past the group lookup, a short one from 1 to 5. Fillers of one kind that are issued
+    a multiple of five cycles apart read the same entry in the same cycle, and their reads are combined.
+    """
+    def filler(time, code, first, last):
+        for levels in range(1, 5):
+            if first <= time + 5 * levels <= last:
+                return time, code + levels - 1, levels
+        return None
+
+    w, j = member_walker, group_walker
+    requests = []
+    if j < w:
+        for walker in range(w):
+            time = walker - w
+            requests.append(filler(time, LONG_FILLER, 6, 10) if walker < j
+                            else filler(time, SHORT_FILLER, 1, 5))
+    else:
+        # fillers hold walkers 0 to held - 1, except that the one on the member lookup's walker is
+        # free again just in time for it. A long filler must be loaded 14 cycles ahead at most
+        held = w
+        if j - w > 5:
+            limit = min(j, walkers - 1 if w == 0 else walkers - 2)
+            choices = [number for number in range(w + 5, limit + 1, 5) if j - number <= 4]
+            if not choices:
+                return None
+            held = choices[0]
+        for walker in range(held):
+            time = walker - held
+            requests.append(filler(time, SHORT_FILLER, 0, 0) if walker == w
+                            else filler(time, LONG_FILLER, 6, 10))
+        for time in range(1, j - max(held, w + 1) + 1):
+            requests.append(filler(time, LONG_FILLER, 6, 10))
+    if None in requests:
+        return None
+    requests += [(0, MEMBER_LOOKUP, 2), (5, GROUP_LOOKUP, 4)]
+    requests.sort()
+
+    # the walker each request takes, and the cycle of each result in order, one per cycle at most
+    free_from = [-MEMBER_SLOT - 5] * walkers
+    taken = {}
+    for time, code, levels in requests:
+        walker = min(number for number in range(walkers) if free_from[number] <= time)
+        free_from[walker] = time + 5 * levels + (1 if code == GROUP_LOOKUP else 0)
+        taken[code] = walker
+    if taken[MEMBER_LOOKUP] != w or taken[GROUP_LOOKUP] != j:
+        return None
+    out = None
+    for time, code, levels in requests:
+        alone = time + 5 * levels + (1 if code == GROUP_LOOKUP else 0)
+        out = alone if out is None else max(alone, out + 1)
+    if out != 5 + 20 + 1:
+        return None
+
+    slots = [IDLE_SLOT] * PLAN_SLOTS
+    for time, code, _ in requests:
+        slots[MEMBER_SLOT + time] = code
+    return slots
+
+
+def priority():
+    # for each bank, a member read and a group read that meet there on every pair of walkers
+    case = Case("priority", 11)
+    rng = case.rng
+    program = case.program("tables")
+    program.write(ADDR_SRC_MAC_LO, 0x0C0D0E0F)
+    program.write(ADDR_SRC_MAC_HI, 0x00000A0B)
+    encaps = [case.encap_index() for _ in range(4)]
+    for index in encaps:
+        program.encap(index, case.random_encap())
+
+    def entry(bank, value):
+        index = case.adjacency_index(lambda i: i % 4 == bank)
+        program.adjacency(index, value)
+        return index
+
+    def chain(bank):
+        entries = [entry(bank, case.random_next_hop())]
+        for _ in range(3):
+            entries.append(entry(bank, case.random_group(1, entries[-1])))
+        return entries
+
+    lookups = []
+    for bank in range(4):
+        group_bank = (bank + 1) % 4
+        hop = entry(bank, case.random_next_hop())
+        group = entry(group_bank, case.random_group(1, hop))
+        last = entry(group_bank, case.random_next_hop())
+        third = entry(group_bank, case.random_group(1, last))
+        second = entry(group_bank, case.random_group(1, third))
+        first = entry(bank, case.random_group(1, second))
+        pointers = [group, first] + chain((bank + 2) % 4) + chain((bank + 3) % 4)
+        for pointer in pointers:
+            session = case.session_index()
+            program.session(session, case.random_session(rng.choice(encaps), pointer))
+            lookups.append((request_word(session, case.hash()), CLASS_STRICT))
+    depths = [case.tables.walk(field(request, 13, 0), 0).levels for request, _ in lookups[:10]]
+    assert depths == [2, 4, 1, 2, 3, 4, 1, 2, 3, 4], depths
+    case.stream("lookups", lookups)
+
+    # Each group lookup's walker must come after the member lookup's walker in the bank's round robin,
+    # so that a bank that loses the member read's priority serves the member read first once both
+    # wait. A walker moves behind every other one when it is served, and the runs alone leave walker
+    # 0 last. No plan puts the member lookup on walker 15 and the group lookup on walkers 1 to 14, or
+    # on walkers 5 and 15, since walker 0 would have to be loaded 15 cycles ahead and would be free
+    # again when the group lookup comes.
+    plans = {(member, group): priority_plan(member, group)
+             for member in range(16) for group in range(16) if member != group}
+    pending = [pair for pair, slots in plans.items() if slots is not None]
+    order = list(range(1, 16)) + [0]
+    lines = []
+    while pending:
+        ready = [pair for pair in pending if order.index(pair[0]) < order.index(pair[1])]
+        if ready:
+            member_walker, group_walker = ready[0]
+            pending.remove(ready[0])
+        else:
+            # a pair run again, which puts the group walker of a waiting pair last
+            member_walker, group_walker = next(
+                (member, group) for _, group in pending for member in order[:order.index(group)]
+                if plans.get((member, group)) is not None)
+        for walker in (member_walker, group_walker):
+            order.remove(walker)
+            order.append(walker)
+        slots = plans[member_walker, group_walker]
+        lines.append(f"{group_walker:x}{member_walker:x}" + "".join(f"{code:x}" for code in reversed(slots)))
+    case.plans["plan"] = lines
+    case.write()
+
+
 def expand(strobes):
     return sum(0xFF << 8 * byte for byte in range(4) if strobes >> byte & 1)
 
@@ -900,6 +1070,7 @@ def main():
     updates()
     nested()
     axi()
+    priority()
     written = [path for path in CASES.glob("*.hex") if path.read_text().startswith(HEADER)]
     total = sum(path.stat().st_size for path in written)
     print(f"wrote {len(written)} files, {total // 1024} KB, in {CASES}")

@@ -148,7 +148,7 @@ module resolver_tb;
 
   string case_name;
   logic [319:0] result_memory [0:2047];
-  logic [87:0] stream_memory [0:1023];
+  logic [87:0] stream_memory [0:16383];
   logic [147:0] program_memory [0:511];
   logic [147:0] update_memory [0:511];
 
@@ -175,6 +175,7 @@ module resolver_tb;
   logic [15:0] alternate_open = '1;
   int stream_length = 0;
   int stream_position = 0;
+  int stream_passes = 0;
   logic [17:0] sequence_number = '0;
   int requests_taken = 0;
   int results_checked = 0;
@@ -183,6 +184,10 @@ module resolver_tb;
   int alternates_seen = 0;
   int discarded = 0;
   int stalled_cycles = 0;
+  int stalls = 0;
+  int taken_edges [$];
+  int latencies [$];
+  int result_edges [$];
   int window_start = 0;
   int window_end = 0;
   int window_results = 0;
@@ -195,6 +200,14 @@ module resolver_tb;
   bit handshake_before = 1'b0;
   int clock_resets = 0;
   int resets_on_offer = 0;
+
+  // a stream entry of this class offers nothing for one cycle
+  localparam logic [7:0] IDLE = 8'hFF;
+
+  function automatic void step_stream();
+    stream_position = (stream_position + 1) % stream_length;
+    if (stream_position == 0) stream_passes++;
+  endfunction
 
   // an odd multiplier spreads the sequence over every tag bit and keeps tags unique
   function automatic logic [17:0] tag_of(logic [17:0] number);
@@ -269,6 +282,10 @@ module resolver_tb;
     // result
     if (clock_armed && res_valid === 1'b1 && res_ready) begin
       check_result(res_data);
+      if (taken_edges.size() != 0) begin
+        latencies.push_back(edge_number - taken_edges.pop_front());
+        result_edges.push_back(edge_number);
+      end
       if (results_checked == watched_results) watched_edge = edge_number;
       if (edge_number >= window_start && edge_number < window_end) window_results++;
     end
@@ -279,12 +296,14 @@ module resolver_tb;
       accepted = offer;
       accepted.other_allowed = offer.kind != 8'd0 && alternate_open[offer.kind[3:0]];
       pending.push_back(accepted);
+      taken_edges.push_back(edge_number);
       requests_taken++;
       results_quiet = 1'b0;
       sequence_number = sequence_number + 1'b1;
-      stream_position = (stream_position + 1) % stream_length;
+      step_stream();
     end
     stalled_cycles = req_valid && !taken ? stalled_cycles + 1 : 0;
+    if (req_valid && !taken) stalls++;
 
     // the reset acts at its second low sample, and lookups taken before it are discarded
     if (low_now == 1 && handshake_before) resets_on_offer++;
@@ -292,6 +311,7 @@ module resolver_tb;
     if (low_now == 2) begin
       discarded += pending.size();
       pending.delete();
+      taken_edges.delete();
       results_quiet = 1'b1;
       clock_armed = 1'b1;
       clock_resets++;
@@ -301,8 +321,11 @@ module resolver_tb;
 
     // next offer, held until taken
     if (taken || !req_valid) begin
-      if (traffic_on && stream_length > 0 && (gap_percent == 0 || $urandom_range(99) >= gap_percent)) begin
-        entry = stream_memory[1 + stream_position];
+      entry = stream_memory[1 + stream_position];
+      if (traffic_on && stream_length > 0 && entry[87:80] == IDLE) begin
+        step_stream();
+        req_valid <= 1'b0;
+      end else if (traffic_on && stream_length > 0 && (gap_percent == 0 || $urandom_range(99) >= gap_percent)) begin
         upcoming.tag = tag_of(sequence_number);
         upcoming.expected = entry[63:48];
         upcoming.other = entry[79:64];
@@ -795,6 +818,18 @@ module resolver_tb;
     count = window_results;
   endtask
 
+  task automatic lookup_once(string stream);
+    int mark;
+
+    load_stream(stream);
+    ready_percent = 100;
+    mark = stream_passes;
+    start_traffic();
+    while (stream_passes == mark) clock_step();
+    stop_traffic();
+    drain_results();
+  endtask
+
   task automatic rate_phase(string stream, int settle, int edges, output int count);
     load_stream(stream);
     ready_percent = 100;
@@ -805,10 +840,16 @@ module resolver_tb;
     drain_results();
   endtask
 
-  task automatic check_rate(string what, int count, int target);
-    if (count * 1000 < target * 995)
-      fail($sformatf("%s lookups ran at %0d per 1000 cycles, below %0d", what, count, target));
-  endtask
+  // a rate passes at 99.5% of its target or more
+  function automatic void check_rate(string what, int count, real target);
+    if (count < 0.995 * target)
+      fail($sformatf("%s is %0d per 1000 cycles, %0.2f%% below its target of %0.1f (at least %0.1f needed)",
+                     what, count, 100.0 * (target - count) / target, target, 0.995 * target));
+  endfunction
+
+  function automatic real two_level_target();
+    return 1000.0 * (walkers < 12 ? walkers : 12) / 12.0;
+  endfunction
 
   // tests
 
@@ -827,8 +868,8 @@ module resolver_tb;
     rate_phase("two_level", 300, 1000, two_level);
     $display("FIGURE one_level_per_kcycle %0d", one_level);
     $display("FIGURE two_level_per_kcycle %0d", two_level);
-    check_rate("one-level", one_level, 1000);
-    check_rate("two-level", two_level, 1000 * (walkers < 12 ? walkers : 12) / 12);
+    check_rate("one_level_per_kcycle", one_level, 1000.0);
+    check_rate("two_level_per_kcycle", two_level, two_level_target());
   endtask
 
   bit updates_running = 1'b0;
@@ -890,6 +931,7 @@ module resolver_tb;
     int two_level;
     int one_slots;
     int two_slots;
+    int slots;
 
     case_name = "workload";
     cycle_limit = 12000;
@@ -899,13 +941,17 @@ module resolver_tb;
     run_program("tables");
     writes_phase("one_level", "sessions", one_level, one_slots);
     writes_phase("two_level", "encaps", two_level, two_slots);
+    slots = (one_slots + two_slots + 1) / 2;
     $display("FIGURE one_level_writes_per_kcycle %0d", one_level);
     $display("FIGURE two_level_writes_per_kcycle %0d", two_level);
-    $display("FIGURE update_slots_per_kcycle %0d", (one_slots + two_slots + 1) / 2);
-    check_rate("one-level", one_level, 875);
-    check_rate("two-level", two_level, 875 < 1000 * walkers / 12 ? 875 : 1000 * walkers / 12);
-    check_rate("update slot", one_slots, 125);
-    check_rate("update slot", two_slots, 125);
+    $display("FIGURE update_slots_per_kcycle %0d", slots);
+    $display("writes: %0d update slots per 1000 cycles with one-level lookups, %0d with two-level lookups",
+             one_slots, two_slots);
+    check_rate("one_level_writes_per_kcycle", one_level, 875.0);
+    check_rate("two_level_writes_per_kcycle", two_level, two_level_target() < 875.0 ? two_level_target() : 875.0);
+    check_rate("update_slots_per_kcycle", slots, 125.0);
+    check_rate("update slots with one-level lookups", one_slots, 125.0);
+    check_rate("update slots with two-level lookups", two_slots, 125.0);
   endtask
 
   bit reset_finished = 1'b0;
@@ -1189,6 +1235,140 @@ module resolver_tb;
     stop_traffic();
     drain_results();
     phase("spread", 100, 200);
+
+    // entries of each bank written in consecutive slots, then every entry read back, twice over
+    run_program("bank_tables");
+    run_program("bank_writes");
+    lookup_once("bank_reads");
+    run_program("bank_rewrites");
+    lookup_once("bank_rereads");
+  endtask
+
+  // a schedule is a stream built here, whose idle entries fix the cycle of every request
+
+  task automatic schedule(logic [87:0] entry, int count = 1);
+    repeat (count) begin
+      stream_length++;
+      stream_memory[stream_length] = entry;
+    end
+  endtask
+
+  task automatic run_schedule();
+    int mark;
+
+    stream_memory[0] = 88'(stream_length);
+    stream_position = 0;
+    latencies.delete();
+    result_edges.delete();
+    stalls = 0;
+    ready_percent = 100;
+    mark = stream_passes;
+    start_traffic();
+    while (stream_passes == mark) clock_step();
+    stop_traffic();
+    drain_results();
+    if (stalls != 0) fail($sformatf("requests of a schedule waited %0d cycles, so its timing was lost", stalls));
+  endtask
+
+  // plan slots, one request cycle each
+  localparam int PLAN_SLOTS = 24;
+  localparam logic [3:0] MEMBER_LOOKUP = 4'd1;
+  localparam logic [3:0] GROUP_LOOKUP = 4'd2;
+
+  logic [87:0] lookup_table [0:39];
+  logic [103:0] plan_memory [0:511];
+
+  // A member read at a bank goes ahead of a group read that has not waited, and the group read
+  // follows in the next cycle. Each plan line puts a member lookup and, five cycles behind it, a
+  // four-level group lookup on the walkers it names, with fillers of one to four levels in the two
+  // other banks holding the walkers below. The member read then meets the group lookup's first read.
+  task automatic test_priority();
+    logic [87:0] idle;
+    logic [103:0] plan;
+    int member_alone [4];
+    int group_alone [4];
+    int member_positions [$];
+    int group_positions [$];
+    int member_walkers [$];
+    int group_walkers [$];
+    int plans;
+    int lookups;
+    int held;
+    int member_latency;
+    int group_latency;
+
+    case_name = "priority";
+    cycle_limit = 60000;
+    load_results();
+    start_up();
+    read_walkers();
+    run_program("tables");
+    load_stream("lookups");
+    for (int index = 0; index < 40; index++) lookup_table[index] = stream_memory[1 + index];
+    $readmemh(case_file("plan"), plan_memory);
+    plans = int'(plan_memory[0]);
+    idle = {IDLE, 80'd0};
+
+    // each lookup alone
+    stream_length = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      schedule(idle, 10);
+      schedule(lookup_table[10 * bank]);
+      schedule(idle, 30);
+      schedule(lookup_table[10 * bank + 1]);
+      schedule(idle, 40);
+    end
+    run_schedule();
+    for (int bank = 0; bank < 4; bank++) begin
+      member_alone[bank] = latencies[2 * bank];
+      group_alone[bank] = latencies[2 * bank + 1];
+    end
+
+    for (int bank = 0; bank < 4; bank++) begin
+      stream_length = 0;
+      lookups = 0;
+      member_positions.delete();
+      group_positions.delete();
+      member_walkers.delete();
+      group_walkers.delete();
+      for (int line = 1; line <= plans; line++) begin
+        plan = plan_memory[line];
+        if (int'(plan[103:100]) >= walkers || int'(plan[99:96]) >= walkers) continue;
+        member_walkers.push_back(int'(plan[99:96]));
+        group_walkers.push_back(int'(plan[103:100]));
+        schedule(idle, 24);
+        for (int slot = 0; slot < PLAN_SLOTS; slot++) begin
+          if (plan[4 * slot +: 4] == 4'd0) begin
+            schedule(idle);
+          end else begin
+            if (plan[4 * slot +: 4] == MEMBER_LOOKUP) member_positions.push_back(lookups);
+            if (plan[4 * slot +: 4] == GROUP_LOOKUP) group_positions.push_back(lookups);
+            schedule(lookup_table[10 * bank + int'(plan[4 * slot +: 4]) - 1]);
+            lookups++;
+          end
+        end
+      end
+      run_schedule();
+
+      // The member lookup takes as long as alone, unless an older result holds it back, and then it
+      // comes in the cycle after that result. The group lookup takes one cycle more than alone.
+      held = 0;
+      for (int index = 0; index < member_positions.size(); index++) begin
+        member_latency = latencies[member_positions[index]];
+        group_latency = latencies[group_positions[index]];
+        if (member_latency != member_alone[bank] &&
+            !(member_latency > member_alone[bank] && member_positions[index] > 0 &&
+              result_edges[member_positions[index]] == result_edges[member_positions[index] - 1] + 1))
+          fail($sformatf("bank %0d, member read of walker %0d against walker %0d: the member lookup took %0d cycles, %0d alone, with no older result ahead",
+                         bank, member_walkers[index], group_walkers[index], member_latency, member_alone[bank]));
+        if (member_latency != member_alone[bank]) held++;
+        if (group_latency != group_alone[bank] + 1)
+          fail($sformatf("bank %0d, member read of walker %0d against walker %0d: the group lookup took %0d cycles, expected %0d, one more than alone",
+                         bank, member_walkers[index], group_walkers[index], group_latency, group_alone[bank] + 1));
+      end
+      $display("priority: bank %0d, %0d meetings, member lookups %0d cycles (%0d held by older results), group lookups %0d",
+               bank, member_positions.size(), member_alone[bank], held, group_alone[bank] + 1);
+    end
   endtask
 
   function automatic logic [31:0] strobe_mask(logic [3:0] strobes);
@@ -1390,6 +1570,7 @@ module resolver_tb;
       "updates": test_updates();
       "nested": test_nested();
       "axi": test_axi();
+      "priority": test_priority();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
