@@ -24,8 +24,10 @@ in either direction. The block's constraints add those 20 ps to the setup and
 hold uncertainty of every path between the two clocks, in A0 and B0. A larger
 skew breaks hold on the crossings at any frequency.
 
-Both clocks run at 100 MHz in phase from the tester in shift mode, with
-``scan_en`` at 1.
+Both clocks run at 100 MHz in phase from the tester in shift mode. The
+block's shift-mode constraints do not hold ``scan_en``. It is timed from its
+port like any other input, with the shift budget of 3 ns each way, to every
+flop's SE pin and every clock gate's TE pin. Functional mode holds it at 0.
 
 Resets
 ------

@@ -131,9 +131,9 @@ nets is checked, the tree buffers' inputs included. The worst rise or fall
 transition at each pin and corner is compared with the limit. A pin that no
 clock reaches fails as well, since its transition would read as zero.
 
-In shift mode the script removes the case analysis on ``scan_en``, because
-the timer passes no rising edge through a clock gate whose test enable is
-held at 1. The gated registers would otherwise be left out.
+The shift-mode constraints leave ``scan_en`` free, so the timer passes the
+clock through every clock gate in that mode too. With its test enable held
+at 1 it would pass no rising edge, and the gated registers would be left out.
 
 The report ``build/checks/slew/MODE.rpt`` lists every violation by corner,
 the worst first, and the worst pin of each corner.

@@ -511,8 +511,14 @@ Scan and test
 Every flop is a scan flop, swapped in after the floorplan. Twelve chains are
 stitched by location after the first global placement, and no chain mixes
 ``clk`` and ``aclk`` flops: the chains are shared between the domains in
-proportion to their flop counts. ``scan_en`` has its own buffer tree. In
-shift mode both clocks run at 100 MHz in phase from the tester.
+proportion to their flop counts. ``scan_en`` has its own buffer tree, with a
+buffer at its port. In shift mode both clocks run at 100 MHz in phase from
+the tester, and ``scan_en`` is timed from its port with the shift budget of
+3 ns to every flop's SE pin and every clock gate's TE pin, setup at SS and
+hold at FF. Functional mode holds ``scan_en`` at 0 by case analysis. The flow
+buffers the port and repairs the tree's transition and hold under the shift
+constraints, after the functional repairs at clock tree synthesis and at
+global routing.
 
 Cell mix
 --------
@@ -532,10 +538,10 @@ and a data transition limit of 100 ps. Setup, clock and port targets are
 A0's. B0 is made by a script on A0's routed database, so every B0 cell that
 the change does not touch is A0's cell in A0's place, with A0's wires.
 
-The change repairs transition and hold only. Transition is repaired with
-``scan_en`` free of its case analysis, because the ``scan_en`` tree is
-constant in both modes and its slew is otherwise hidden from repair. Hold is
-repaired at SS and FF, and only at ends that miss a 3 ps margin. Cells may be
+The change repairs transition and hold only. Transition is repaired under
+the shift constraints, in which the ``scan_en`` tree is timed too. Hold is
+repaired at SS and FF, in shift mode and then in functional mode, and only
+at ends that miss a 3 ps margin. Cells may be
 resized or swapped to another threshold flavour, and buffers may be added.
 Every cell that keeps its master keeps its place; new and resized cells are
 legalized around them. Only the nets of new, resized and moved cells are
