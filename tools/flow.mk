@@ -129,7 +129,7 @@ $(BUILD_B0)/final/$(DESIGN).def $(BUILD_B0)/final/$(DESIGN).v: $(BUILD_B0)/final
 
 # hand-off views of a stepping, one session for each corner and mode
 VIEW_RUNS := func:SS func:TT func:FF shift:SS
-build/%/views/done: build/%/final/$(DESIGN).odb flow/handoff.tcl flow/extraction.tcl $(SETTINGS) $(SDC) $(B0_SDC)
+build/%/views/done: build/%/final/$(DESIGN).odb flow/handoff.tcl flow/extraction.tcl scripts/lef_outline.py $(SETTINGS) $(SDC) $(B0_SDC)
 	@mkdir -p build/$*/views build/$*/logs
 	for run in $(VIEW_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
