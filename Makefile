@@ -59,20 +59,26 @@ EARLY_DEF ?= $(BUILD)/place.def
 early: $(EARLY_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
 
+# pictures are drawn to a width that keeps each file under about 1 MB
 PICTURE_DEF ?= $(BUILD)/place.def
 PICTURE_NAME ?= place
+PICTURE_WIDTH ?= 1300
+PICTURE_HIDDEN ?= M1 M2 M3
 picture: $(PICTURE_DEF)
 	@mkdir -p runs $(BUILD)/logs
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$(abspath runs/$(DESIGN)_$(PICTURE_NAME).png) \
+	  WIDTH=$(PICTURE_WIDTH) HIDDEN_LAYERS="$(PICTURE_HIDDEN)" \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_$(PICTURE_NAME).log 2>&1
 
 # congestion of the layout that went to detailed routing, from the open router's own global routing
 congestion-picture: $(BUILD)/global_route.def
 	@mkdir -p runs $(BUILD)/logs
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/global_route.def IMAGE=$(abspath runs/$(DESIGN)_congestion.png) \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/global_route.def IMAGE=$(abspath runs/$(DESIGN)_congestion.png) WIDTH=1400 \
 	  openroad -no_splash -threads $(THREADS) -exit flow/congestion.tcl > $(BUILD)/logs/picture_congestion.log 2>&1
 
+# the README's picture: the routed A0 layout, about 1000 pixels wide, with the pins and the M4 and M5 wires
 pictures:
+	$(MAKE) picture PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_NAME=overview PICTURE_WIDTH=1000 PICTURE_HIDDEN="M1 M2 M3 M6 M7"
 	$(MAKE) picture
 	$(MAKE) picture PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_NAME=route
 	$(MAKE) picture PICTURE_DEF=$(BUILD_B0)/final/$(DESIGN).def PICTURE_NAME=b0_route
@@ -131,7 +137,7 @@ CHECKS := build/checks
 SDC_DIR := constraints
 SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9]*\).*/\1/p' flow/settings.tcl)
 OWN_CHECKS := check-scan-shift check-reset-x check-clock-slew check-cell-mix check-floorplan-final
-OWN_CASES := $(addsuffix -fails,check-scan-chains $(OWN_CHECKS) check-eco)
+OWN_CASES := $(addsuffix -fails,check-scan-chains $(OWN_CHECKS) check-eco bench-rate)
 .PHONY: own-checks own-checks-b0 own-checks-fail check-eco check-eco-fails check-scan-chains $(OWN_CHECKS) $(OWN_CASES) clock-slew-bad
 
 include tools/checks.mk
@@ -191,10 +197,47 @@ check-cell-mix:
 check-cell-mix-fails:
 	! python3 scripts/cell_mix.py --def tests/cases/cell_mix_bad.def --settings tests/cases/cell_mix_bad.tcl
 
+# a final layout is checked together with the abstract of its views
+ABSTRACT = $(if $(filter %/final/$(DESIGN).def,$(FINAL_DEF)),$(FINAL_DEF:%/final/$(DESIGN).def=%/views/$(DESIGN).lef))
 check-floorplan-final:
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl $(if $(ABSTRACT),--lef $(ABSTRACT))
 
-check-floorplan-final-fails: check-floorplan-fails
+check-floorplan-final-fails: check-floorplan-fails check-abstract-fails
+
+# an abstract that blocks the notch and has a pin in it, against A0's routed layout
+check-abstract-fails:
+	@mkdir -p $(CHECKS)/abstract
+	! python3 scripts/check_floorplan.py --def $(BUILD)/final/$(DESIGN).def --settings flow/settings.tcl \
+	  --lef tests/cases/abstract_bad.lef > $(CHECKS)/abstract/bad.txt
+	grep 'FAIL abstract' $(CHECKS)/abstract/bad.txt
+	grep -q 'FAIL abstract: an obstruction on M1 lies in the notch' $(CHECKS)/abstract/bad.txt
+	grep -q 'FAIL abstract: pin s_axi_bvalid lies in the notch' $(CHECKS)/abstract/bad.txt
+
+# each view of both steppings against its layout, the sign-off's port timing at SS and the project's constraints.
+# The sessions read each stepping's sign-off run, which must have been made on the same layout
+COMPARE := build/compare-views
+COMPARE_LAYOUTS := build
+COMPARE_INPUTS := req_valid clk req_data[0] clk res_ready clk rst_n clk rst_n aclk scan_in[0] clk s_axi_awaddr[0] aclk s_axi_wvalid aclk
+COMPARE_OUTPUTS := req_ready res_valid res_data[0] res_data[319] s_axi_rdata[0] s_axi_bvalid scan_out[0]
+COMPARE_THROUGH := rst_n req_ready
+.PHONY: check-abstract-fails compare-views compare-views-$(DESIGN) compare-views-$(DESIGN)_b0
+compare-views: compare-views-$(DESIGN) compare-views-$(DESIGN)_b0
+
+compare-views-$(DESIGN) compare-views-$(DESIGN)_b0: compare-views-%:
+	@for mode in $(MODES); do \
+	  mkdir -p $(COMPARE)/$*/$$mode; \
+	  echo "compare session $* $$mode"; \
+	  DEF=$(COMPARE_LAYOUTS)/$*/final/$(DESIGN).def SIGNOFF_STA=build/signoff/$*/timing/$$mode/SS/sta.tcl \
+	    SPEF=build/signoff/$*/parasitics/SS.spef VIEW_SPEF=$(COMPARE_LAYOUTS)/$*/views/$(DESIGN).spef \
+	    VIEW_SDC=$(COMPARE_LAYOUTS)/$*/views/$(DESIGN)_$$mode.sdc SDC=$(if $(filter %_b0,$*),constraints/b0,constraints)/$$mode.sdc \
+	    MODE=$$mode OUT=$(COMPARE)/$*/$$mode INPUTS='$(COMPARE_INPUTS)' OUTPUTS='$(COMPARE_OUTPUTS)' THROUGH='$(COMPARE_THROUGH)' \
+	    timeout 1800 openroad -no_splash -no_init -threads $(THREADS) -exit scripts/compare_views.tcl > $(COMPARE)/$*/$$mode.log 2>&1 \
+	    && grep -q "compare session ($$mode) finished" $(COMPARE)/$*/$$mode.log \
+	    || { tail -20 $(COMPARE)/$*/$$mode.log; exit 1; }; \
+	done
+	python3 scripts/compare_views.py --name $* --views $(COMPARE_LAYOUTS)/$*/views --netlist $(COMPARE_LAYOUTS)/$*/final/$(DESIGN).v \
+	  --signoff build/signoff/$* --sessions $(COMPARE)/$* --inputs '$(COMPARE_INPUTS)' --outputs '$(COMPARE_OUTPUTS)' \
+	  --through '$(COMPARE_THROUGH)' --out $(COMPARE)/$*.txt
 
 # what the change added, moved and swapped against A0's routed layout, with grid, macros and pins unchanged
 check-eco:
@@ -202,5 +245,50 @@ check-eco:
 
 check-eco-fails:
 	! python3 scripts/eco_counts.py --start tests/cases/eco_start.def --eco tests/cases/eco_bad.def --settings flow/settings.tcl
+
+# the worst path of each kind inside the block, on each stepping's final DEF with its sign-off run's extraction
+# and constraints as read: setup at SS and hold at FF in both modes. The sessions always run, and never ask for
+# the layouts to be built. Two at a time (-j2) need THREADS=2
+PATHS := build/paths
+PATHS_A0_DEF ?= $(BUILD)/final/$(DESIGN).def
+PATHS_A0_RUN ?= build/signoff/$(DESIGN)
+PATHS_B0_DEF ?= $(BUILD_B0)/final/$(DESIGN).def
+PATHS_B0_RUN ?= build/signoff/$(DESIGN)_b0
+PATH_SESSIONS := func_SS_setup shift_SS_setup func_FF_hold shift_FF_hold
+PATH_CATEGORIES ?=
+.PHONY: worst-paths worst-paths-fails
+
+define worst_paths_session
+$(PATHS)/$(1)/$(3)_$(4)_$(5)/paths.tsv: FORCE
+	@mkdir -p $$(@D)
+	STEPPING=$(1) DEF=$(PATHS_$(2)_DEF) RUN=$(PATHS_$(2)_RUN) MODE=$(3) CORNER=$(4) CHECK=$(5) OUT=$$(@D) \
+	  CATEGORIES='$(PATH_CATEGORIES)' HOLD_BUFFERS=$(if $(filter func_FF_hold,$(3)_$(4)_$(5)),1,0) \
+	  timeout 1800 openroad -no_splash -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl > $$(@D)/session.log 2>&1 \
+	  || { grep -v '^\[INFO' $$(@D)/session.log | tail -20; rm -f $$@; exit 1; }
+	@grep -v '^\[INFO' $$(@D)/session.log
+endef
+session_word = $(word $(1),$(subst _, ,$(2)))
+$(foreach session,$(PATH_SESSIONS),\
+  $(eval $(call worst_paths_session,a0,A0,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session))))\
+  $(eval $(call worst_paths_session,b0,B0,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session)))))
+
+worst-paths: $(foreach stepping,a0 b0,$(foreach session,$(PATH_SESSIONS),$(PATHS)/$(stepping)/$(session)/paths.tsv))
+	python3 scripts/worst_paths.py --dir $(PATHS) --steppings a0 b0 --sessions $(PATH_SESSIONS)
+
+# each must be turned down: a path kind that does not exist, an extraction of another layout,
+# and a kind that finds no path
+PATHS_FAILS := $(PATHS)/fails
+WORST_PATHS_A0 := STEPPING=a0 DEF=$(PATHS_A0_DEF) RUN=$(PATHS_A0_RUN) MODE=func CORNER=SS CHECK=setup
+worst-paths-fails:
+	@mkdir -p $(PATHS_FAILS)
+	! $(WORST_PATHS_A0) OUT=$(PATHS_FAILS)/name CATEGORIES='walker_to_bank bank_loop' \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl > $(PATHS_FAILS)/name.log 2>&1
+	grep "unknown path category 'bank_loop'" $(PATHS_FAILS)/name.log
+	! $(WORST_PATHS_A0) OUT=$(PATHS_FAILS)/spef SPEF=tests/cases/worst_paths_bad.spef \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl > $(PATHS_FAILS)/spef.log 2>&1
+	grep "worst_paths_bad.spef: .WARNING STA-1650" $(PATHS_FAILS)/spef.log
+	! $(WORST_PATHS_A0) OUT=$(PATHS_FAILS)/empty EXTRA_CATEGORIES=tests/cases/worst_paths_empty.tcl CATEGORIES=result_to_axi \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl > $(PATHS_FAILS)/empty.log 2>&1
+	grep "worst paths: FAIL, no path in result_to_axi" $(PATHS_FAILS)/empty.log
 
 FORCE:

@@ -56,20 +56,182 @@ Steppings and views
 
 Both steppings are delivered, A0 and B0, each as a routed database, DEF,
 GDS and netlist under ``final/`` of its build folder (``build/resolver`` and
-``build/resolver_b0``). ``make views`` writes beside them, under
-``views/``, a LEF abstract, a Liberty view at SS, TT and FF, the SPEF of
-the sign-off extraction rules and the constraints of each mode as the timer
-read them. The two steppings have the same ports, pin places, outline and
-clock tree, and their views differ only in timing.
+``build/resolver_b0``). ``make views`` writes the hand-off views beside them,
+under ``views/``. The two steppings have the same ports, pin places, outline
+and clock tree, and their views differ only in timing.
 
-LEF cannot describe an L, so the abstract blocks the whole bounding
-rectangle on every layer, the notch included. The descriptor block's
-placement in the notch takes the outline from the DEF or the GDS, where the
-notch is empty.
+.. list-table:: Hand-off views
+   :header-rows: 1
 
-The Liberty views carry the clock tree's insertion delay in their arcs, with
-the few picoseconds of the BUFx4 that the block's constraints assume on every
-input port, clock ports included.
+   * - File
+     - Contents
+     - Written from
+   * - ``resolver.lef``
+     - Abstract: pins, M7 supply straps, obstructions of the L
+     - Functional mode, SS
+   * - ``resolver_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model of the functional mode, one corner each
+     - Functional mode, one session for each corner
+   * - ``resolver.spef``
+     - Extraction of the routed layout with the sign-off's rules and via
+       resistances
+     - The database
+   * - ``resolver_func.sdc``, ``resolver_shift.sdc``
+     - The constraints of each mode as the timer read them, driving cells
+       included
+     - Each mode, SS
+
+Abstract
+~~~~~~~~
+
+LEF has no L-shaped outline and the kit's technology LEF defines no overlap
+layer, so the abstract's ``SIZE`` is the bounding rectangle, 468 x 337 um.
+Its obstructions cover the L on every layer that the writer blocks (M1 to
+M9, ``Pad`` and the well, implant, active and gate layers) and leave the
+notch free on all of them. No pin lies in the notch. The abstract is the
+layout tool's, with its obstructions clipped to the DIEAREA of the final
+DEF by ``scripts/lef_outline.py``, and its first line says so.
+
+A tool that takes a block's outline from ``SIZE`` sees the descriptor block
+overlap the resolver. The chip floorplan must therefore take the resolver's
+outline from the DIEAREA of its DEF, the six corners (0, 0), (0, 337), (468,
+337), (468, 112.333), (117, 112.333) and (117, 0) in um, or from the GDS,
+and use that outline for the overlap check of the two blocks, for their
+halos and placement blockages, and for the chip's grid and routing
+blockages. The abstract's obstructions keep the chip's routing out of the
+L, and the notch is free to the descriptor block on every layer.
+
+``make check-floorplan-final`` reads the abstract of a final layout's views
+against its DEF. Every pin of the DEF must be in the abstract with the same
+shapes, on the same layer and edge, no obstruction or pin may lie in the
+notch, and the obstructions of each blocked layer must cover the whole L,
+with M1 to M7 among the blocked layers. ``make check-abstract-fails`` shows
+the check turning down ``tests/cases/abstract_bad.lef``, an abstract that
+blocks the whole rectangle and has ``s_axi_bvalid`` in the notch.
+
+Timing views
+~~~~~~~~~~~~
+
+The timing model is written from the constraints without their driving
+cells, so no BUFx4 delay is in its arcs. Written with and without them,
+the views of both steppings came out as the same files at all three
+corners. The clock pins carry the tree's
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+The arcs are nominal. The constraints' on-chip variation derates (5% on
+cells and nets, 10% on the memories) are not in the clock-to-output,
+port-to-port and clock tree arcs, so the chip's timing must derate the
+resolver's instance itself. The input setup and hold times include part of
+the derates (see below).
+
+The SPEF view is the layout tool's own extraction. The sign-off extracts
+again with its own tool and the same rules, and its SPEF (in the sign-off
+run, ``parasitics/SS.spef``) is the one that the sign-off figures rest on.
+A flat chip timing that must match the block's sign-off should read that
+SPEF.
+
+The constraints views keep the port delays' reference pins as the layout
+tool chose them, the register whose clock arrives nearest the mean of its
+tree. The sign-off chooses again on its own extraction, and may take another
+register of about the same arrival.
+
+Comparison of the views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-views`` compares each view of both steppings with the layout
+and the sign-off it belongs to. It writes ``build/compare-views/resolver.txt``
+and ``resolver_b0.txt``, with the reports of the timing sessions beside them. A
+session of the open timer reads the final DEF, the sign-off's libraries,
+its SPEF at SS and the project's constraints of one mode, as the sign-off's
+timing run does, and must give the sign-off's worst slacks. It then reports
+the chosen port paths with the derates, without them, and without them on
+the SPEF view. The Liberty view at SS is read at the slews that those paths
+have at the ports and with the 5 fF load of the constraints.
+
+.. list-table:: Liberty view at SS against the flat timing, A0 (ps)
+   :header-rows: 1
+
+   * - Arcs
+     - View less flat, nominal on the SPEF view
+     - View less flat, derated on the sign-off's SPEF
+   * - Clock to output, seven outputs, late and early
+     - -3.4 to +1.4
+     - -49.8 to -22.6 late, +17.6 to +28.7 early
+   * - ``rst_n`` to ``req_ready``
+     - -0.1 to 0.0
+     - -2.7 late, +2.3 early
+   * - Clock tree, ``clk`` and ``aclk``, shortest and longest
+     - +0.4 to +3.1
+     - +9.6 to +10.0 shortest, -25.7 to -17.3 longest
+   * - Input setup, eight inputs
+     - +16.3 to +35.9
+     - +2.2 to +15.0
+   * - Input hold, eight inputs
+     - +19.1 to +34.6
+     - -13.0 to -3.1
+
+B0 gives the same ranges to within 0.1 ps. The clock-to-output, port-to-port
+and clock tree arcs equal the flat timing without derates on the SPEF view to
+within 3.4 ps, and the rest of their difference from the sign-off is the
+derates. The input setup and hold times lie 16 to 36 ps above that flat
+timing, so they carry part of the derates. The setup times are 2 to 15 ps
+longer than the sign-off's, and the hold times up to 13 ps shorter. The
+chip's hold margin at the resolver's inputs must therefore cover those
+13 ps in addition to its own.
+
+The SPEF view holds every signal net of the database with two pins or more
+(57,708 in A0) and every instance of the netlist (55,165 with the
+memories), as does the sign-off's extraction. Its capacitance is 6.6% above
+the sign-off's in total and 14.6% at the median net, and a flat timing on
+it moves the port arcs above by -12.6 to +14.4 ps against the sign-off's
+extraction. The
+constraints views hold the project's clocks, periods, uncertainties, port
+delays, case analysis, derates, loads, driving cells and transition limits
+with the same values. The reference pin of the 796 port delays on ``clk``
+is another register than the sign-off's, whose clock arrives within 3 ps of
+it at SS.
+
+Memories' typical timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memories have a typical Liberty view only. The block's timing uses it
+at SS, TT and FF with a cell derate of 0.90 early and 1.10 late, so every
+figure that rests on a memory's own arcs is an estimate.
+
+.. list-table:: Sign-off slack of the worst path through a memory, functional mode (ps)
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+     - Path
+   * - Setup, A0 and B0
+     - +119.1
+     - +344.2
+     - +475.1
+     - Walker index register to an adjacency bank's ``addr_in``
+   * - Hold, A0
+     - +65.0
+     - +25.4
+     - +1.9
+     - Session write data register to a session memory's ``wd_in``
+   * - Hold, B0
+     - +68.9
+     - +28.7
+     - +4.0
+     - Bank write data register to ``wd_in`` (SS, TT) and session address
+       register to ``addr_in`` (FF)
+
+A0's hold slack at FF, +1.9 ps, is the block's worst hold and is set by the
+memory path, so that figure is an estimate. B0's worst hold at FF, +3.6 ps,
+is on a scan path, with the memory path 0.4 ps behind it.
+
+No port of the block reaches a memory without a register between them, so
+none of the views' port arcs rests on the memories' timing. The
+``min_clock_tree_path`` of ``clk`` ends at a memory's clock pin, whose
+capacitance comes from the typical view. The block's worst setup slack at
+every corner, and its worst hold slack at SS and TT, are set by paths
+without a memory.
 
 Power
 -----

@@ -17,7 +17,7 @@ foreach {layers adjustment} $routing_adjustments {
 }
 global_route -allow_congestion
 
-save_image -resolution 0.25 \
+save_image -width $::env(WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \

@@ -10,10 +10,9 @@ foreach memory $memories {
 }
 read_def $::env(DEF)
 
-# supplies, fill and the lower routing layers left out, so the cells show under the wires;
-# a fifth of a micron a pixel draws each row
+# supplies, fill and the lower routing layers left out, so the cells show under the wires
 set options [list {Nets/Power false} {Nets/Ground false} {{Instances/Physical/Fill cell} false}]
-foreach layer {M1 M2 M3} {
+foreach layer $::env(HIDDEN_LAYERS) {
   lappend options [list Layers/$layer false]
 }
-save_image -resolution 0.2 {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(IMAGE)
+save_image -width $::env(WIDTH) {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(IMAGE)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed layout (DEF) and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed layout (DEF) and the flow's settings to the floorplan and scan targets, and its abstract to the layout."""
 
 import argparse
 import os
@@ -95,6 +95,7 @@ def read_def(path):
             "y": int(place.group(3)) if place else None,
             "layer": layer.group(1) if layer else None,
             "net": re.search(r"\+\s+NET\s+(\S+)", statement).group(1),
+            "shapes": pin_shapes(statement),
         }
 
     layout["nets"] = {}
@@ -107,6 +108,31 @@ def read_def(path):
     for statement in statements(parts.get("SPECIALNETS", "")):
         layout["wires"] += wires(statement.split()[1], statement)
     return layout
+
+
+# DEF orientations as maps of a shape's offset from the pin's origin
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def pin_shapes(statement):
+    """Boxes of every port of a pin, placed: (layer, x1, y1, x2, y2)."""
+    shapes = []
+    ports = re.split(r"\+\s+PORT\b", statement)
+    for port in ports[1:] if len(ports) > 1 else ports:
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", port)
+        if not place:
+            continue
+        x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+        for layer, *corners in re.findall(
+                r"\+\s+LAYER\s+(\S+)\s+(?:MASK\s+\d+\s+)?(?:SPACING\s+\d+\s+)?"
+                r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+            a, b, c, d = map(int, corners)
+            (x1, y1), (x2, y2) = ORIENTATIONS[orient](a, b), ORIENTATIONS[orient](c, d)
+            shapes.append((layer, x + min(x1, x2), y + min(y1, y2), x + max(x1, x2), y + max(y1, y2)))
+    return shapes
 
 
 def wires(net, statement):
@@ -342,16 +368,141 @@ def chains(layout, settings, outputs, inputs, figures):
     return failures
 
 
+def read_abstract(path, units):
+    """SIZE, pins and obstructions of a block's LEF abstract, in DEF units."""
+    abstract = {"size": None, "pins": {}, "obstructions": []}
+    pin = shapes = layer = None
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].replace(";", " ; ").split()
+        if not words:
+            continue
+        keyword = words[0]
+        if keyword == "SIZE":
+            abstract["size"] = (round(float(words[1]) * units), round(float(words[3]) * units))
+        elif keyword == "PIN":
+            pin = words[1]
+            abstract["pins"][pin] = []
+        elif keyword == "PORT" and pin:
+            shapes, layer = abstract["pins"][pin], None
+        elif keyword == "OBS":
+            shapes, layer = abstract["obstructions"], None
+        elif keyword == "LAYER" and shapes is not None:
+            layer = words[1]
+        elif keyword == "RECT" and shapes is not None:
+            values = [word for word in words[1:] if word != ";"]
+            if layer is None or len(values) != 4:
+                raise SystemExit(f"{path}:{number}: cannot read {line.strip()}")
+            x1, y1, x2, y2 = (round(float(value) * units) for value in values)
+            shapes.append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+        elif keyword == "END" and shapes is not None:
+            shapes = layer = None
+        elif keyword == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif shapes is not None:
+            raise SystemExit(f"{path}:{number}: cannot read {line.strip()}")
+    if abstract["size"] is None:
+        raise SystemExit(f"{path}: no SIZE")
+    return abstract
+
+
+def union_area(boxes):
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered, top = 0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def check_abstract(layout, abstract, settings):
+    failures, figures = [], {}
+    units = layout["units"]
+    width, height = round(float(settings["die_width"]) * units), round(float(settings["die_height"]) * units)
+    notch = (round(width / 4), 0, width, round(height / 3))
+    leg = (0, 0, notch[0], notch[3])
+    north = (0, notch[3], width, height)
+
+    def overlap(a, b):
+        return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+
+    def area(box):
+        return max(0, box[2] - box[0]) * max(0, box[3] - box[1])
+
+    def edge(box):
+        sides = [side for side, touches in (("west", box[0] == 0), ("east", box[2] == width), ("south", box[1] == 0),
+                                            ("north", box[3] == height)) if touches]
+        return "/".join(sides) or "inside"
+
+    if abstract["size"] != (width, height):
+        failures.append(f"abstract: SIZE {abstract['size'][0] / units:g} x {abstract['size'][1] / units:g} um "
+                        f"is not the bounding rectangle {width / units:g} x {height / units:g} um")
+
+    # pins against the DEF
+    for name, pin in sorted(layout["pins"].items()):
+        shapes = abstract["pins"].get(name)
+        if not shapes:
+            failures.append(f"abstract: pin {name} of the DEF is missing")
+            continue
+        expected = sorted(pin["shapes"])
+        if sorted({shape[0] for shape in shapes}) != sorted({shape[0] for shape in expected}):
+            failures.append(f"abstract: pin {name} is on {sorted({shape[0] for shape in shapes})}, "
+                            f"the DEF's on {sorted({shape[0] for shape in expected})}")
+        elif sorted({edge(shape[1:]) for shape in shapes}) != sorted({edge(shape[1:]) for shape in expected}):
+            failures.append(f"abstract: pin {name} is on the {'/'.join(sorted({edge(shape[1:]) for shape in shapes}))} "
+                            f"edge, the DEF's on the {'/'.join(sorted({edge(shape[1:]) for shape in expected}))}")
+        elif sorted(shapes) != expected:
+            failures.append(f"abstract: pin {name} has other shapes than the DEF's")
+    for name in sorted(set(abstract["pins"]) - set(layout["pins"])):
+        failures.append(f"abstract: pin {name} is not in the DEF")
+
+    # notch
+    for name, shapes in sorted(abstract["pins"].items()):
+        if any(area(overlap(shape[1:], notch)) for shape in shapes):
+            failures.append(f"abstract: pin {name} lies in the notch")
+    for layer in dict.fromkeys(shape[0] for shape in abstract["obstructions"]):
+        boxes = [shape[1:] for shape in abstract["obstructions"] if shape[0] == layer]
+        if any(area(overlap(box, notch)) for box in boxes):
+            failures.append(f"abstract: an obstruction on {layer} lies in the notch")
+
+        # the L, covered whole
+        covered = union_area([overlap(box, part) for box in boxes for part in (leg, north) if area(overlap(box, part))])
+        if covered != area(leg) + area(north):
+            failures.append(f"abstract: the obstructions on {layer} cover {100 * covered / (area(leg) + area(north)):.1f}%"
+                            f" of the L")
+    blocked = {shape[0] for shape in abstract["obstructions"]}
+    for layer in LAYER_ORDER[:LAYER_ORDER.index("M7") + 1]:
+        if layer not in blocked:
+            failures.append(f"abstract: no obstruction on {layer}")
+
+    figures["abstract_pins"] = len(abstract["pins"])
+    figures["abstract_obstruction_layers"] = len(blocked)
+    return failures, figures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms/asap7/lef"))
+    parser.add_argument("--lef", help="the block's abstract, held to the DEF's outline and pins")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    failures, figures = check(read_def(args.layout), settings, read_lefs(pathlib.Path(args.lef_dir)))
+    layout = read_def(args.layout)
+    failures, figures = check(layout, settings, read_lefs(pathlib.Path(args.lef_dir)))
+    if args.lef:
+        more, abstract_figures = check_abstract(layout, read_abstract(args.lef, layout["units"]), settings)
+        failures += more
+        figures.update(abstract_figures)
     for name, value in figures.items():
         print(f"{name}: {value}")
     for failure in failures[:50]:
