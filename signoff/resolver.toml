@@ -1,9 +1,12 @@
 include = ["signoff/resolver.limits.toml", "signoff/resolver_common.toml"]
 
+[vars]
+layout = "build/resolver"
+
 [files]
-synth = "build/resolver/synth/resolver.v"
-def = "build/resolver/final/resolver.def"
-gds = "build/resolver/final/resolver.gds"
+synth = "$layout/synth/resolver.v"
+def = "$layout/final/resolver.def"
+gds = "$layout/final/resolver.gds"
 
 [[mode]]
 name = "func"

@@ -2,10 +2,11 @@ include = ["signoff/resolver.limits.toml", "signoff/resolver_common.toml"]
 
 [vars]
 layout = "build/resolver_b0"
+start = "build/resolver"
 
 # the change is made on the routed database only, so synthesis is A0's
 [files]
-synth = "build/resolver/synth/resolver.v"
+synth = "$start/synth/resolver.v"
 def = "$layout/final/resolver.def"
 gds = "$layout/final/resolver.gds"
 
@@ -28,7 +29,7 @@ sdc = ["constraints/b0/shift.sdc"]
 
 # the change may resize, swap and add cells and move a few, and touches nothing else
 [frozen]
-start = "build/resolver/final/resolver.def"
+start = "$start/final/resolver.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "stepping B0 is a hold and transition change on the routed database of A0, with macros, pins, clock tree and power grid unchanged"
 
