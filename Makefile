@@ -73,7 +73,7 @@ picture: $(PICTURE_DEF)
 # congestion of the layout that went to detailed routing, from the open router's own global routing
 congestion-picture: $(BUILD)/global_route.def
 	@mkdir -p runs $(BUILD)/logs
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/global_route.def IMAGE=$(abspath runs/$(DESIGN)_congestion.png) WIDTH=1400 \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/global_route.def IMAGE=$(abspath runs/$(DESIGN)_congestion.png) WIDTH=800 \
 	  openroad -no_splash -threads $(THREADS) -exit flow/congestion.tcl > $(BUILD)/logs/picture_congestion.log 2>&1
 
 # the README's picture: the routed A0 layout, about 1000 pixels wide, with the pins and the M4 and M5 wires
