@@ -253,3 +253,43 @@ Software should:
 * change the source MAC only while no lookups run, because its two registers
   are written one after the other and a lookup between the two writes sees a
   mix.
+
+Rebuilding the release
+----------------------
+
+Every delivered file is rebuilt from a checkout of the release commit. The
+machine needs the tools that the README lists, the ASAP7 platform of
+OpenROAD-flow-scripts under ``$FLOW_HOME`` and the sign-off command. From an
+empty build folder::
+
+   make signoff
+
+builds synthesis, the A0 layout, the B0 change and the views of both
+steppings, runs the sign-off command on both configurations and runs the
+project's own checks on both layouts. The stages are deterministic at the
+pinned thread count, so a rebuild gives the same DEF and netlist, byte for
+byte. The results lie in these places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B0
+   * - Routed database, DEF, GDS, netlist
+     - ``build/resolver/final/``
+     - ``build/resolver_b0/final/``
+   * - LEF, Liberty at SS, TT and FF, SPEF, SDC by mode
+     - ``build/resolver/views/``
+     - ``build/resolver_b0/views/``
+   * - Sign-off reports
+     - ``build/signoff/resolver/``
+     - ``build/signoff/resolver_b0/``
+   * - Own checks
+     - ``build/checks/``
+     - ``build/checks_b0/``
+
+The B0 change is ``flow/eco_b0.tcl``, run by ``make eco``, and ``make
+check-eco`` prints its counts against A0. ``signoff run
+signoff/resolver.toml --release`` and the same for ``resolver_b0`` then
+apply the release bars to the built layouts.
