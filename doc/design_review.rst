@@ -4,7 +4,9 @@ Design review
 The plan was read against the requirements by reviewers who had no part in
 it, in two rounds. Each finding was shown with a concrete failing case. The
 table gives the case, its severity, the fix now in the specification and the
-test or run that covers it. A bench run is named by its plusargs.
+test or run that covers it. A bench run is named by its plusargs. Items H1 to
+H3 came later, from reading the constraints, run records and layout pictures
+of the signed-off layouts as the block's receiver would.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +145,41 @@ test or run that covers it. A bench run is named by its plusargs.
      - The integration notes limit the port skew to 20 ps, and the
        constraints add it to the uncertainty of paths between the clocks.
      - Every timing run of ``func``
+   * - H1
+     - The outline became a locked goal (die area at most 157,716 um2, the
+       468 x 337 um bounding rectangle), which only a placed layout measures.
+       The CI run, which judged the goals without a layout, then failed on an
+       unmeasured figure, and the throughput goals would have gone unjudged
+       in CI without it.
+     - Moderate
+     - The goals are judged by the whole run only. The bench's workload and
+       writes runs fail on their own when a rate is below 99.5% of its
+       target, so CI still fails on a throughput loss.
+     - ``make bench-rate-fails`` (an ingress that idles one cycle in sixteen
+       fails both runs on their rates); die area in the whole runs
+       ``closure-a0`` and ``closure-b0``
+   * - H2
+     - ``scan_en`` was held by case analysis in both modes, so its network
+       was timed in no mode. Timed from its port in shift mode, A0's layout
+       had no buffer at the port and missed hold by 130 ps at SS (99 ps at
+       FF) into ``u_update.u_axi_slave.address_held[0]/SE``, a flop that the
+       port drove directly.
+     - Serious
+     - Shift mode no longer holds ``scan_en``. The flow buffers the port and
+       repairs the tree's transition and hold under the shift constraints,
+       and the B0 change does the same.
+     - Runs ``scan-before-a0`` and ``scan-before-b0`` (the miss),
+       ``closure-a0`` and ``closure-b0`` (met), in ``runs/scan-en.rst``
+   * - H3
+     - Two mutants survived the whole run: walker 9's member bit held at 0
+       in bank 1's arbiter (27), and bank 1's write address register loaded
+       in every cycle but the write cycle (103).
+     - Minor
+     - The specification fixes the order in which a bank serves member and
+       first-level reads and the latency that follows. The bench checks it
+       for every pair of walkers that its schedule reaches, in every bank,
+       and rewrites entries of every bank in turn. Mutant 103 is still not
+       caught: the queue head is stable for two cycles before every write
+       while ``scan_en`` is 0, so no test at the ports tells it apart.
+     - ``test=priority`` (catches 27); ``test=updates`` (bank rewrites);
+       103 is listed as a survivor in the verification plan

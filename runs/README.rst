@@ -190,3 +190,43 @@ it).
      - 0
      - 52,979 (A0), 52,982 (B0)
      - clean-signoff.rst
+   * - ``scan-before-a0``, ``scan-before-b0``
+     - layouts of ``e4bb8bb`` with the shift constraints of ``91de2ac``
+     - sign-off timing only, FAIL: ``scan_en`` unbuffered, shift hold miss
+     - +19.7
+     - 0
+     - -99.0 (A0), -104.7 (B0), shift, FF
+     - not read
+     - not run
+     - 52,979 (A0), 52,982 (B0)
+     - scan-en.rst
+   * - ``scanfix``
+     - ``91de2ac`` without lifting the case analysis (not committed)
+     - A0 built, sign-off timing only, FAIL: 1,044 slew pins, shift hold miss
+     - not read
+     - not read
+     - -92.8 (shift, FF)
+     - 0
+     - 0
+     - not read
+     - scan-en.rst
+   * - ``closure-a0``
+     - layout of ``91de2ac``, rebuilt unchanged at ``96f54a4``
+     - A0 whole sign-off with the locked outline goal, PASS
+     - +20.5
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 52,895
+     - scan-en.rst
+   * - ``closure-b0``
+     - the same, with the B0 change
+     - B0 whole sign-off, PASS
+     - +20.5
+     - 0
+     - +0.7 (FF, 10 ps)
+     - 0
+     - 0
+     - 52,899
+     - scan-en.rst

@@ -5,45 +5,45 @@ resolver,bench_two_level_per_kcycle,998
 resolver,bench_two_level_writes_per_kcycle,875
 resolver,bench_update_slots_per_kcycle,125
 resolver,bench_walkers,16
-resolver,cell_area_um2,8383.24
+resolver,cell_area_um2,8299.55
 resolver,core_area_um2,153368
 resolver,die_area_um2,157716
 resolver,excepted_endpoints,0
 resolver,exceptions,1
-resolver,hold_slack_ns,0.001858
+resolver,hold_slack_ns,0.004803
 resolver,one_level_rate_pct,100
 resolver,one_level_writes_rate_pct,100
 resolver,period_ns,0.909
-resolver,power_mw,111.281
-resolver,setup_slack_ns,0.019651
+resolver,power_mw,111.284
+resolver,setup_slack_ns,0.020483
 resolver,synth_cells,38066
-resolver,timed_endpoints,48128
+resolver,timed_endpoints,59506
 resolver,two_level_rate_pct,99.8
 resolver,two_level_writes_rate_pct,100
 resolver,update_slot_use_pct,100
-resolver,wire_length_um,618533
+resolver,wire_length_um,617060
 resolver_b0,bench_one_level_per_kcycle,1000
 resolver_b0,bench_one_level_writes_per_kcycle,875
 resolver_b0,bench_two_level_per_kcycle,998
 resolver_b0,bench_two_level_writes_per_kcycle,875
 resolver_b0,bench_update_slots_per_kcycle,125
 resolver_b0,bench_walkers,16
-resolver_b0,cell_area_um2,8386.21
+resolver_b0,cell_area_um2,8303.06
 resolver_b0,core_area_um2,153368
 resolver_b0,die_area_um2,157716
-resolver_b0,eco_added_pct,0.0562175
-resolver_b0,eco_moved_pct,0.0054404
+resolver_b0,eco_added_pct,0.0788991
+resolver_b0,eco_moved_pct,0.00917431
 resolver_b0,excepted_endpoints,0
 resolver_b0,exceptions,1
-resolver_b0,hold_slack_ns,0.003574
+resolver_b0,hold_slack_ns,0.000712
 resolver_b0,one_level_rate_pct,100
 resolver_b0,one_level_writes_rate_pct,100
 resolver_b0,period_ns,0.909
-resolver_b0,power_mw,111.286
-resolver_b0,setup_slack_ns,0.019651
+resolver_b0,power_mw,111.285
+resolver_b0,setup_slack_ns,0.020483
 resolver_b0,synth_cells,38066
-resolver_b0,timed_endpoints,48128
+resolver_b0,timed_endpoints,59506
 resolver_b0,two_level_rate_pct,99.8
 resolver_b0,two_level_writes_rate_pct,100
 resolver_b0,update_slot_use_pct,100
-resolver_b0,wire_length_um,618591
+resolver_b0,wire_length_um,617074
