@@ -47,8 +47,8 @@ time-out, and a simulation passes only on its closing pass line.
      - 35%, 10%
    * - ``check-floorplan-final``
      - The floorplan check on the final layout, utilization of the L
-       included
-     - DEF, LEF, layout settings
+       included, and the views' abstract against the final DEF
+     - DEF, LEF, layout settings, abstract
      - 44% to 50%
    * - ``check-eco``
      - Cells added, moved, resized and swapped by the B0 change, with grid,
@@ -157,6 +157,13 @@ the fill and decap cells, taps and the tree and repair buffers included, so
 the window of the layout settings must still hold after the tree and
 routing.
 
+On a final layout the check also reads the abstract that ``make views``
+wrote beside it. Every pin of the DEF must be in the abstract with the same
+shapes, layer and edge, no obstruction and no pin may lie in the notch, the
+obstructions of each blocked layer must cover the whole L, with M1 to M7
+among the blocked layers, and the abstract's size must be the bounding
+rectangle.
+
 Change counts
 -------------
 
@@ -204,8 +211,14 @@ every one of them is turned down.
        cells SLVT and three hold buffers
      - both shares
    * - ``check-floorplan-final-fails``
-     - ``tests/cases/floorplan_bad.def``
+     - ``tests/cases/floorplan_bad.def``, and ``tests/cases/abstract_bad.lef``
+       against A0's final DEF, an abstract that blocks the notch and has a
+       pin in it
      - the floorplan check
+   * - ``bench-rate-fails``
+     - The RTL with an ingress that idles one cycle in sixteen (made by the
+       target from ``tests/cases/ingress_slow.patch``)
+     - the workload and writes runs of the testbench, on their rates
    * - ``check-eco-fails``
      - ``tests/cases/eco_bad.def`` against ``tests/cases/eco_start.def``:
        one of nine cells added, one moved, the memory moved and a supply
