@@ -123,3 +123,19 @@ of B0's (run ``uncertainty-probe``, ``--only sdc``, not committed) failed:
 
 Not run here: setup repair (setup was met) and a second DRC draw. The
 DRC check drew sign-off's default windows, as for A0.
+
+On the layouts of 96f54a4
+-------------------------
+
+The shift constraints now time ``scan_en`` from its port (``scan-en.rst``),
+and the change repairs transition under them, then hold in shift mode and
+in functional mode. On A0's rebuilt layout it repaired 86 transition
+violations with 40 buffers and 77 resizes, and 4 hold misses with 3
+buffers. ``make check-eco`` counted 43 cells added (0.08%), 5 moved
+(0.01%), 35 resized and 41 swapped in flavour, with grid, macros, taps, pins
+and outline unchanged. The sign-off's own counts in ``closure-b0`` agree:
+43 added, 5 moved, 76 resized (resizes and flavour swaps together) and 186
+nets routed again. That whole run gave ``SIGNOFF PASS`` with hold at FF of
++0.7 ps and setup at SS of +20.5 ps. The hold-buffer share is 2.78% of the
+cell area (2,988 cells) and SLVT 7.8% of the cells. Which loads the 40
+transition buffers drive was not traced on this layout.
