@@ -464,9 +464,10 @@ clock gates, and the interface holds ``scan_en`` at 0 in functional
 operation. Whether the sign-off's proof leaves ``scan_en`` free, which would
 explain why it did not replace the mutant, was not checked.
 
-The whole mutant check was not run again after these changes, and neither
-were the draws of seeds 2 and 3. Their survivors from the earlier runs were
-these:
+The whole runs ``closure-a0`` and ``closure-b0`` and the CI run at commit
+``7e48484`` drew the default mutants again with this testbench: mutant 27 was
+caught, and mutant 103 was the only survivor. The draws of seeds 2 and 3
+were not run again. Their survivors from the earlier runs were these:
 
 * The write clock of the collector's context macro inverted (seed 2), so that
   a context is written half a cycle early. An entry is written when its
