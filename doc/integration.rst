@@ -147,6 +147,11 @@ the chosen port paths with the derates, without them, and without them on
 the SPEF view. The Liberty view at SS is read at the slews that those paths
 have at the ports and with the 5 fF load of the constraints.
 
+The figures in this section and the next are from ``make compare-views`` on
+the layouts of commit ``96f54a4``, judged by the sign-off runs ``closure-a0``
+and ``closure-b0``. Its sessions gave the sign-off's worst slacks at SS in
+both modes and on both steppings.
+
 .. list-table:: Liberty view at SS against the flat timing, A0 (ps)
    :header-rows: 1
 
@@ -154,41 +159,42 @@ have at the ports and with the 5 fF load of the constraints.
      - View less flat, nominal on the SPEF view
      - View less flat, derated on the sign-off's SPEF
    * - Clock to output, seven outputs, late and early
-     - -3.4 to +1.4
-     - -49.8 to -22.6 late, +17.6 to +28.7 early
+     - -1.3 to +0.6
+     - -40.9 to -25.7 late, +17.2 to +35.1 early
    * - ``rst_n`` to ``req_ready``
-     - -0.1 to 0.0
-     - -2.7 late, +2.3 early
+     - 0.0 to +0.1
+     - -2.5 late, +2.4 early
    * - Clock tree, ``clk`` and ``aclk``, shortest and longest
-     - +0.4 to +3.1
-     - +9.6 to +10.0 shortest, -25.7 to -17.3 longest
+     - +0.6 to +2.3
+     - +8.9 to +14.5 shortest, -19.6 to -18.4 longest
    * - Input setup, eight inputs
-     - +16.3 to +35.9
-     - +2.2 to +15.0
+     - +13.6 to +31.7
+     - -2.3 to +14.6
    * - Input hold, eight inputs
-     - +19.1 to +34.6
-     - -13.0 to -3.1
+     - +18.5 to +29.5
+     - -12.8 to -3.1
 
 B0 gives the same ranges to within 0.1 ps. The clock-to-output, port-to-port
 and clock tree arcs equal the flat timing without derates on the SPEF view to
-within 3.4 ps, and the rest of their difference from the sign-off is the
-derates. The input setup and hold times lie 16 to 36 ps above that flat
-timing, so they carry part of the derates. The setup times are 2 to 15 ps
-longer than the sign-off's, and the hold times up to 13 ps shorter. The
-chip's hold margin at the resolver's inputs must therefore cover those
-13 ps in addition to its own.
+within 2.3 ps, and the rest of their difference from the sign-off is the
+derates. The input setup and hold times lie 14 to 32 ps above that flat
+timing, so they carry part of the derates. The setup times are up to 14.6 ps
+longer than the sign-off's, except that of ``s_axi_awaddr[0]``, which is
+2.3 ps shorter, and the hold times are 3.1 to 12.8 ps shorter. The chip's
+margins at the resolver's inputs must therefore cover 12.8 ps of hold and
+2.3 ps of setup in addition to its own.
 
 The SPEF view holds every signal net of the database with two pins or more
-(57,708 in A0) and every instance of the netlist (55,165 with the
-memories), as does the sign-off's extraction. Its capacitance is 6.6% above
-the sign-off's in total and 14.6% at the median net, and a flat timing on
-it moves the port arcs above by -12.6 to +14.4 ps against the sign-off's
+(57,067 in A0) and every instance of the netlist (54,522 with the
+memories), as does the sign-off's extraction. Its capacitance is 6.5% above
+the sign-off's in total and 14.4% at the median net, and a flat timing on
+it moves the port arcs above by -12.5 to +13.8 ps against the sign-off's
 extraction. The
 constraints views hold the project's clocks, periods, uncertainties, port
 delays, case analysis, derates, loads, driving cells and transition limits
-with the same values. The reference pin of the 796 port delays on ``clk``
-is another register than the sign-off's, whose clock arrives within 3 ps of
-it at SS.
+with the same values. Every port delay has another reference pin than the
+sign-off's (796 on ``clk`` and 214 on ``aclk``), a register whose clock
+arrives within 1.7 ps of the sign-off's at SS.
 
 Memories' typical timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,32 +212,33 @@ figure that rests on a memory's own arcs is an estimate.
      - FF
      - Path
    * - Setup, A0 and B0
-     - +119.1
-     - +344.2
-     - +475.1
-     - Walker index register to an adjacency bank's ``addr_in``
+     - +112.7
+     - +345.6
+     - +470.8
+     - Walker index register to an adjacency bank's ``ce_in``
    * - Hold, A0
-     - +65.0
-     - +25.4
-     - +1.9
+     - +65.9
+     - +27.2
+     - +5.5
      - Session write data register to a session memory's ``wd_in``
    * - Hold, B0
-     - +68.9
-     - +28.7
-     - +4.0
-     - Bank write data register to ``wd_in`` (SS, TT) and session address
-       register to ``addr_in`` (FF)
+     - +69.7
+     - +28.4
+     - +4.6
+     - Session write data register to a session memory's ``wd_in`` (SS) and
+       bank write data register to an adjacency bank's ``wd_in`` (TT, FF)
 
-A0's hold slack at FF, +1.9 ps, is the block's worst hold and is set by the
-memory path, so that figure is an estimate. B0's worst hold at FF, +3.6 ps,
-is on a scan path, with the memory path 0.4 ps behind it.
+The block's worst hold at FF is on the path from ``req_data[32]`` to
+``u_ingress.skid_data_q[32]``, with +4.8 ps in A0 and +0.7 ps in B0. That
+path has no memory, so neither figure is an estimate. The memory path is
+0.7 ps behind it in A0 and 3.9 ps in B0, and an error of that size in the
+memories' hold arcs would make it the worst.
 
 No port of the block reaches a memory without a register between them, so
 none of the views' port arcs rests on the memories' timing. The
 ``min_clock_tree_path`` of ``clk`` ends at a memory's clock pin, whose
-capacitance comes from the typical view. The block's worst setup slack at
-every corner, and its worst hold slack at SS and TT, are set by paths
-without a memory.
+capacitance comes from the typical view. The block's worst setup and hold
+slacks at every corner, in both modes, are set by paths without a memory.
 
 Power
 -----
