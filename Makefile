@@ -247,7 +247,8 @@ check-eco-fails:
 	! python3 scripts/eco_counts.py --start tests/cases/eco_start.def --eco tests/cases/eco_bad.def --settings flow/settings.tcl
 
 # the worst path of each kind inside the block, on each stepping's final DEF with its sign-off run's extraction
-# and constraints as read: setup at SS and hold at FF in both modes. The sessions always run, and never ask for
+# and constraints as read: setup at SS and hold at FF in both modes. Hold buffers are sorted in shift mode,
+# where every one of them reaches a timed end; the scan_en tree's reach none while functional mode holds it. The sessions always run, and never ask for
 # the layouts to be built. Two at a time (-j2) need THREADS=2
 PATHS := build/paths
 PATHS_A0_DEF ?= $(BUILD)/final/$(DESIGN).def
@@ -262,7 +263,7 @@ define worst_paths_session
 $(PATHS)/$(1)/$(3)_$(4)_$(5)/paths.tsv: FORCE
 	@mkdir -p $$(@D)
 	STEPPING=$(1) DEF=$(PATHS_$(2)_DEF) RUN=$(PATHS_$(2)_RUN) MODE=$(3) CORNER=$(4) CHECK=$(5) OUT=$$(@D) \
-	  CATEGORIES='$(PATH_CATEGORIES)' HOLD_BUFFERS=$(if $(filter func_FF_hold,$(3)_$(4)_$(5)),1,0) \
+	  CATEGORIES='$(PATH_CATEGORIES)' HOLD_BUFFERS=$(if $(filter shift_FF_hold,$(3)_$(4)_$(5)),1,0) \
 	  timeout 1800 openroad -no_splash -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl > $$(@D)/session.log 2>&1 \
 	  || { grep -v '^\[INFO' $$(@D)/session.log | tail -20; rm -f $$@; exit 1; }
 	@grep -v '^\[INFO' $$(@D)/session.log
@@ -273,7 +274,7 @@ $(foreach session,$(PATH_SESSIONS),\
   $(eval $(call worst_paths_session,b0,B0,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session)))))
 
 worst-paths: $(foreach stepping,a0 b0,$(foreach session,$(PATH_SESSIONS),$(PATHS)/$(stepping)/$(session)/paths.tsv))
-	python3 scripts/worst_paths.py --dir $(PATHS) --steppings a0 b0 --sessions $(PATH_SESSIONS)
+	python3 scripts/worst_paths.py --dir $(PATHS) --steppings a0 b0 --sessions $(PATH_SESSIONS) --hold-buffers shift_FF_hold
 
 # each must be turned down: a path kind that does not exist, an extraction of another layout,
 # and a kind that finds no path
