@@ -230,3 +230,23 @@ it).
      - 0
      - 52,899
      - scan-en.rst
+   * - ``worst-paths``
+     - layouts of ``96f54a4`` with the extractions of ``closure-a0`` and ``closure-b0``
+     - worst path of each kind, setup SS and hold FF, both modes; hold buffers by kind of end
+     - +20.5
+     - not read
+     - +4.8 (A0), +0.7 (B0), FF
+     - not read
+     - not read
+     - 52,895 (A0), 52,899 (B0)
+     - worst-paths.rst
+   * - ``compare-views``
+     - views and layouts of ``96f54a4``
+     - each view against its layout and the sign-off, both steppings
+     - +20.5
+     - not read
+     - +18.7 (A0), +11.9 (B0), SS
+     - not read
+     - not read
+     - 52,895 (A0), 52,899 (B0)
+     - integration notes, section Comparison of the views
