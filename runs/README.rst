@@ -250,3 +250,13 @@ it).
      - not read
      - 52,895 (A0), 52,899 (B0)
      - integration notes, section Comparison of the views
+   * - ``release-1.0``
+     - ``25e398d``, clean clone, empty build folder and HOME
+     - make signoff, then both release runs: SIGNOFF PASS, own checks pass
+     - +20.5
+     - 0
+     - +4.8 (A0), +0.7 (B0, 10 ps), FF
+     - 0
+     - 0
+     - 52,895 (A0), 52,899 (B0)
+     - release-1.0.rst
