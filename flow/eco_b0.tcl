@@ -53,10 +53,9 @@ repair_design -slew_margin 10
 # hold with the aging margin in the uncertainty, in shift mode and then in functional mode;
 # only the ends that miss it are repaired
 set repair_hold_margin 3
-foreach sdc [list $::env(SHIFT_SDC) $::env(SDC)] {
-  read_sdc $sdc
-  if {$sdc eq $::env(SHIFT_SDC)} {
-    unset_case_analysis [get_ports scan_en]
+foreach mode {shift func} {
+  if {$mode eq "func"} {
+    read_sdc $::env(SDC)
   }
   if {[info exists ::env(HOLD_HOOK)]} {
     source $::env(HOLD_HOOK)
