@@ -119,3 +119,8 @@ The DRC check read 320 of the die's 1,598 windows in each run, the
 default draw. Mutant 103 survived, as in ``closure-a0``. CI (``make ci`` on
 a fresh clone of ``25e398d`` with an empty HOME) passed in about 4 minutes;
 it leaves the goals to the whole runs.
+
+After the release, commit ``4c8626b`` removed a second, redundant read of
+the shift constraints from the B0 change script. ``make eco`` then rebuilt
+B0 with the same DEF and netlist, byte for byte, so the release's figures
+stand for that commit too.
