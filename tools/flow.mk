@@ -23,7 +23,7 @@ $(BUILD)/stamps/synth: $(RTL) $(SDC) tools/synth.tcl design.json FORCE
 	$(stamp)
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/synth $(BUILD)/logs
-	$(SYNTHESIS) tools/synth.tcl $(BUILD)/synth $(DESIGN) constraints/func.sdc $(RTL) > $(BUILD)/logs/synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(BUILD)/synth $(DESIGN) $(CONSTRAINTS)/func.sdc $(RTL) > $(BUILD)/logs/synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -E 'FLOW-040|SEQ-011' $(BUILD)/logs/synth.log || true
 
@@ -31,7 +31,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
-	$(call layout,NETLIST=$(BUILD)/synth/$(DESIGN).v SDC=constraints/func.sdc,flow/floorplan.tcl,floorplan)
+	$(call layout,NETLIST=$(BUILD)/synth/$(DESIGN).v SDC=$(CONSTRAINTS)/func.sdc,flow/floorplan.tcl,floorplan)
 
 $(BUILD)/stamps/scan_swap: $(BUILD)/floorplan.odb flow/scan_swap.tcl $(SETTINGS) FORCE
 	$(stamp)
@@ -47,7 +47,7 @@ $(BUILD)/pdn.odb: $(BUILD)/stamps/pdn
 $(BUILD)/stamps/global: $(BUILD)/pdn.odb flow/place_global.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 $(BUILD)/global.odb: $(BUILD)/stamps/global
-	$(call layout,SDC=constraints/func.sdc,flow/place_global.tcl,global)
+	$(call layout,SDC=$(CONSTRAINTS)/func.sdc,flow/place_global.tcl,global)
 
 $(BUILD)/stamps/stitch: $(BUILD)/global.odb flow/scan_stitch.tcl $(SETTINGS) FORCE
 	$(stamp)
@@ -60,14 +60,14 @@ $(BUILD)/stamps/checks_%: $(BUILD)/stitch.odb flow/checks.tcl $(SETTINGS) $(SDC)
 	$(stamp)
 $(BUILD)/checks/%.ok: $(BUILD)/stamps/checks_%
 	@mkdir -p $(BUILD)/checks
-	$(call layout,MODE=$* STAGE=stitch SDC=constraints/$*.sdc,flow/checks.tcl,checks_$*)
+	$(call layout,MODE=$* STAGE=stitch SDC=$(CONSTRAINTS)/$*.sdc,flow/checks.tcl,checks_$*)
 	touch $@
 
 # detailed placement with repair
 $(BUILD)/stamps/place: $(BUILD)/stitch.odb flow/place.tcl tools/place_reports.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 $(BUILD)/place.odb: $(BUILD)/stamps/place
-	$(call layout,SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc REPORT_HOOK=tools/place_reports.tcl,flow/place.tcl,place)
+	$(call layout,SDC=$(CONSTRAINTS)/func.sdc SHIFT_SDC=$(CONSTRAINTS)/shift.sdc REPORT_HOOK=tools/place_reports.tcl,flow/place.tcl,place)
 $(BUILD)/place.def $(BUILD)/place.v: $(BUILD)/place.odb
 
 # equivalence of a netlist of the flow with the RTL, scan held off and its outputs left out
@@ -106,18 +106,19 @@ BACKEND := flow/corners.tcl flow/hold_buffers.tcl
 $(BUILD)/stamps/cts: $(BUILD)/place.odb flow/cts.tcl tools/hold_missed.tcl $(BACKEND) $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts
-	$(call layout,SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc HOLD_HOOK=tools/hold_missed.tcl,flow/cts.tcl,cts)
+	$(call layout,SDC=$(CONSTRAINTS)/func.sdc SHIFT_SDC=$(CONSTRAINTS)/shift.sdc HOLD_HOOK=tools/hold_missed.tcl,flow/cts.tcl,cts)
 $(BUILD)/cts.def: $(BUILD)/cts.odb
 
 # global routing with repair, detailed routing and fill, up to the final database, DEF and netlist
 $(BUILD)/stamps/route: $(BUILD)/cts.odb flow/route.tcl tools/hold_missed.tcl $(BACKEND) $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/route
-	$(call layout,SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc HOLD_HOOK=tools/hold_missed.tcl,flow/route.tcl,route)
+	$(call layout,SDC=$(CONSTRAINTS)/func.sdc SHIFT_SDC=$(CONSTRAINTS)/shift.sdc HOLD_HOOK=tools/hold_missed.tcl,flow/route.tcl,route)
 $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/global_route.def: $(BUILD)/final/$(DESIGN).odb
 
-# stepping B0: the hold and transition change, made on A0's routed database
+# stepping B0: the hold and transition change, made on A0's routed database (never on a speed grade's)
 B0_SDC := $(wildcard constraints/b0/*.sdc)
+ifeq ($(GRADE),)
 $(BUILD_B0)/stamps/eco: $(BUILD)/final/$(DESIGN).odb flow/eco_b0.tcl flow/extraction.tcl tools/hold_missed.tcl $(BACKEND) $(SETTINGS) $(SDC) $(B0_SDC) FORCE
 	$(stamp)
 $(BUILD_B0)/final/$(DESIGN).odb: $(BUILD_B0)/stamps/eco
@@ -126,6 +127,7 @@ $(BUILD_B0)/final/$(DESIGN).odb: $(BUILD_B0)/stamps/eco
 	  $(LAYOUT) -exit flow/eco_b0.tcl \
 	  > $(BUILD_B0)/logs/eco.log 2>&1 || { tail -30 $(BUILD_B0)/logs/eco.log; exit 1; }
 $(BUILD_B0)/final/$(DESIGN).def $(BUILD_B0)/final/$(DESIGN).v: $(BUILD_B0)/final/$(DESIGN).odb
+endif
 
 # hand-off views of a stepping, one session for each corner and mode
 VIEW_RUNS := func:SS func:TT func:FF shift:SS
@@ -134,7 +136,7 @@ build/%/views/done: build/%/final/$(DESIGN).odb flow/handoff.tcl flow/extraction
 	for run in $(VIEW_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
 	  DB=$< VIEWS=build/$*/views MODE=$$mode CORNER=$$corner \
-	    SDC=$(if $(filter %_b0,$*),constraints/b0,constraints)/$$mode.sdc \
+	    SDC=$(if $(filter %_b0,$*),constraints/b0,$(CONSTRAINTS))/$$mode.sdc \
 	    $(LAYOUT) -exit flow/handoff.tcl > build/$*/logs/views_$${mode}_$$corner.log 2>&1 \
 	    || { tail -30 build/$*/logs/views_$${mode}_$$corner.log; exit 1; }; \
 	done
