@@ -1,13 +1,20 @@
 DESIGN := resolver
-BUILD := build/$(DESIGN)
+# a speed grade is the same RTL laid out again by the same stages, with its own constraints (constraints/GRADE),
+# settings (flow/grade_GRADE.tcl), sign-off configuration and build folder: make GRADE=1g2 route
+GRADE ?=
+export GRADE
+SPEED_GRADES := 1g2
+LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
+BUILD := build/$(LEVEL)
 BUILD_B0 := build/$(DESIGN)_b0
+CONSTRAINTS := constraints$(if $(GRADE),/$(GRADE))
 THREADS := 4
 export THREADS
 export FLOW_HOME ?= /opt/orfs/flow
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := $(wildcard constraints/*.sdc)
-SETTINGS := flow/settings.tcl flow/libraries.tcl
+SDC := $(wildcard constraints/*.sdc) $(if $(GRADE),$(wildcard constraints/b0/*.sdc $(CONSTRAINTS)/*.sdc))
+SETTINGS := flow/settings.tcl flow/libraries.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
 MODES := func shift
 
 .PHONY: all synth floorplan place cts route final eco views pictures congestion-picture early equivalence check-floorplan check-floorplan-fails picture ci-flow bench signoff model model-check function ci tools-check sim FORCE
@@ -32,7 +39,7 @@ eco: $(BUILD_B0)/final/$(DESIGN).def $(BUILD_B0)/final/$(DESIGN).v $(BUILD_B0)/f
 
 # hand-off views of both steppings beside their GDS, DEF and netlist: LEF, Liberty at SS, TT and FF,
 # SPEF and the constraints of each mode as the timer read them
-views: $(BUILD)/views/done $(BUILD_B0)/views/done
+views: $(BUILD)/views/done $(if $(GRADE),,$(BUILD_B0)/views/done)
 
 # the final layout as GDS with the kit's cells; the memories have no layout and stay empty
 KIT := $(FLOW_HOME)/platforms/asap7

@@ -6,6 +6,14 @@ set core_output_delay 450
 set axi_input_delay 900
 set axi_output_delay 900
 
+# a speed grade's constraints give their own periods and port budgets in grade_budgets before reading this file
+if {[info exists grade_budgets]} {
+  dict for {name value} $grade_budgets {
+    set $name $value
+  }
+  unset grade_budgets
+}
+
 set here [file dirname [info script]]
 source $here/clocks.sdc
 source $here/design.sdc

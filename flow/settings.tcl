@@ -85,3 +85,8 @@ foreach vt {R L SL} {
   }
 }
 set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
+
+# a speed grade's own settings (flow/grade_NAME.tcl) follow the release's, under make GRADE=NAME
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source [file join [file dirname [info script]] grade_$::env(GRADE).tcl]
+}

@@ -1,4 +1,5 @@
 include = ["signoff/resolver.limits.toml", "signoff/resolver_common.toml"]
+design = "design.json"
 
 [vars]
 layout = "build/resolver_b0"

@@ -1,5 +1,5 @@
-# what both steppings share: the design, its clocks, memories, scan and allowed structures
-design = "design.json"
+# what the steppings and speed grades share: clocks, memories, scan and allowed structures;
+# each level names its own design description
 
 # aclk is divided from clk outside the block, and every aclk edge is a clk edge
 related_clocks = [["aclk", "clk"]]

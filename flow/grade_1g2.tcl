@@ -1,0 +1,1 @@
+# speed grade 1.2 GHz: what its layout sets apart from the release's settings
