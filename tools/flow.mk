@@ -26,6 +26,8 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
 	$(SYNTHESIS) tools/synth.tcl $(BUILD)/synth $(DESIGN) $(CONSTRAINTS)/func.sdc $(RTL) > $(BUILD)/logs/synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -E 'FLOW-040|SEQ-011' $(BUILD)/logs/synth.log || true
+	@# a constraint line that synthesis could not run is only its warning, so it fails the stage here
+	@! grep -E 'SDC-002' $(BUILD)/logs/synth.log
 
 # floorplan, scan flops, power grid
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(SETTINGS) $(SDC) FORCE

@@ -46,6 +46,8 @@ set_design_rules -same_polarity
 
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
+# the constraints may read any file of the project (a speed grade's read the released ones), and the sign-off helper
+set ::env(DESIGN_DIR) [pwd]
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
