@@ -17,7 +17,7 @@ SDC := $(wildcard constraints/*.sdc) $(if $(GRADE),$(wildcard constraints/b0/*.s
 SETTINGS := flow/settings.tcl flow/libraries.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
 MODES := func shift
 
-.PHONY: all synth floorplan place cts route final eco views pictures congestion-picture early equivalence check-floorplan check-floorplan-fails picture ci-flow bench signoff model model-check function ci tools-check sim FORCE
+.PHONY: designs designs-check grades grade-pictures all synth floorplan place cts route final eco views pictures congestion-picture early equivalence check-floorplan check-floorplan-fails picture ci-flow bench signoff model model-check function ci tools-check sim FORCE
 all: place
 
 # a stage is redone when the content of its inputs changes, whatever their dates
@@ -64,7 +64,7 @@ check-floorplan-fails:
 # constraints and taps of the placed layout, in every mode
 EARLY_DEF ?= $(BUILD)/place.def
 early: $(EARLY_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_DEF)
 
 # pictures are drawn to a width that keeps each file under about 1 MB
 PICTURE_DEF ?= $(BUILD)/place.def
@@ -73,22 +73,29 @@ PICTURE_WIDTH ?= 1300
 PICTURE_HIDDEN ?= M1 M2 M3
 picture: $(PICTURE_DEF)
 	@mkdir -p runs $(BUILD)/logs
-	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$(abspath runs/$(DESIGN)_$(PICTURE_NAME).png) \
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$(abspath runs/$(LEVEL)_$(PICTURE_NAME).png) \
 	  WIDTH=$(PICTURE_WIDTH) HIDDEN_LAYERS="$(PICTURE_HIDDEN)" \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_$(PICTURE_NAME).log 2>&1
 
 # congestion of the layout that went to detailed routing, from the open router's own global routing
 congestion-picture: $(BUILD)/global_route.def
 	@mkdir -p runs $(BUILD)/logs
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/global_route.def IMAGE=$(abspath runs/$(DESIGN)_congestion.png) WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/global_route.def IMAGE=$(abspath runs/$(LEVEL)_congestion.png) WIDTH=800 \
 	  openroad -no_splash -threads $(THREADS) -exit flow/congestion.tcl > $(BUILD)/logs/picture_congestion.log 2>&1
 
-# the README's picture: the routed A0 layout, about 1000 pixels wide, with the pins and the M4 and M5 wires
+# the README's picture: the routed A0 layout, about 1000 pixels wide, with the pins and the M4 and M5 wires;
+# then each speed grade's placement, routing and congestion
 pictures:
 	$(MAKE) picture PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_NAME=overview PICTURE_WIDTH=1000 PICTURE_HIDDEN="M1 M2 M3 M6 M7"
 	$(MAKE) picture
 	$(MAKE) picture PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_NAME=route
 	$(MAKE) picture PICTURE_DEF=$(BUILD_B0)/final/$(DESIGN).def PICTURE_NAME=b0_route
+	$(MAKE) congestion-picture
+	$(foreach grade,$(SPEED_GRADES),$(MAKE) grade-pictures GRADE=$(grade);)
+
+grade-pictures:
+	$(MAKE) picture
+	$(MAKE) picture PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_NAME=route
 	$(MAKE) congestion-picture
 
 # the flow through global placement and scan, with its checks
@@ -114,17 +121,31 @@ model-check: model
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: tools-check model-check function ci-flow
+# each speed grade's description is generated from design.json and must be the generator's
+designs:
+	$(foreach grade,$(SPEED_GRADES),python3 scripts/grade_design.py --grade $(grade) --out designs/$(DESIGN)_$(grade).json;)
 
-# both steppings from a clean checkout to GDS and hand-off views, the sign-off command on each,
-# then the own checks, whatever the verdicts
-signoff: final eco views
+designs-check: designs
+	git diff --exit-code --stat -- designs
+
+ci: tools-check model-check designs-check function ci-flow
+	$(foreach grade,$(SPEED_GRADES),$(MAKE) --no-print-directory ci-flow GRADE=$(grade);)
+
+# both steppings and every speed grade from a clean checkout to GDS and hand-off views, the sign-off command
+# on each, then the own checks, whatever the verdicts
+signoff: final eco views grades
 	status=0; \
 	  signoff run signoff/$(DESIGN).toml || status=1; \
 	  signoff run signoff/$(DESIGN)_b0.toml || status=1; \
+	  for grade in $(SPEED_GRADES); do signoff run signoff/$(DESIGN)_$$grade.toml || status=1; done; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-checks-b0 || status=1; \
+	  for grade in $(SPEED_GRADES); do $(MAKE) --no-print-directory own-checks GRADE=$$grade || status=1; done; \
 	  exit $$status
+
+# each speed grade to GDS and hand-off views
+grades:
+	$(foreach grade,$(SPEED_GRADES),$(MAKE) --no-print-directory final views GRADE=$(grade) &&) true
 
 # the own checks on the B0 layout, with its constraints and sign-off extraction, and the change's counts,
 # which run whatever the other checks gave
@@ -140,8 +161,8 @@ own-checks-b0:
 # or on the placed one until routing exists
 FINAL_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).def) $(BUILD)/place.def)
 FINAL_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v) $(BUILD)/place.v)
-CHECKS := build/checks
-SDC_DIR := constraints
+CHECKS := build/checks$(if $(GRADE),_$(GRADE))
+SDC_DIR := $(CONSTRAINTS)
 SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9]*\).*/\1/p' flow/settings.tcl)
 OWN_CHECKS := check-scan-shift check-reset-x check-clock-slew check-cell-mix check-floorplan-final
 OWN_CASES := $(addsuffix -fails,check-scan-chains $(OWN_CHECKS) check-eco bench-rate)
@@ -172,7 +193,7 @@ check-scan-chains-fails:
 	! python3 scripts/scan_chains.py --netlist tests/cases/scan_chains_bad.v --chains 2 --out $(CHECKS)/scan_bad/case.txt
 
 # clock slew in each mode at every corner. The sign-off extraction is read only for the layout it was made from
-SLEW_SPEF_DIR := $(if $(filter $(BUILD)/final/$(DESIGN).def,$(FINAL_DEF)),build/signoff/$(DESIGN)/parasitics)
+SLEW_SPEF_DIR := $(if $(filter $(BUILD)/final/$(DESIGN).def,$(FINAL_DEF)),build/signoff/$(LEVEL)/parasitics)
 define clock_slew
 	@mkdir -p $(CHECKS)/slew
 	DEF=$(1) MODE=$(2) SDC=$(SDC_DIR)/$(2).sdc SPEF_DIR=$(3) REPORT=$(CHECKS)/slew/$(4).rpt \
@@ -220,23 +241,27 @@ check-abstract-fails:
 	grep -q 'FAIL abstract: an obstruction on M1 lies in the notch' $(CHECKS)/abstract/bad.txt
 	grep -q 'FAIL abstract: pin s_axi_bvalid lies in the notch' $(CHECKS)/abstract/bad.txt
 
-# each view of both steppings against its layout, the sign-off's port timing at SS and the project's constraints.
+# the constraints folder of a level: resolver, resolver_b0 or resolver_GRADE
+level_constraints = constraints$(patsubst $(DESIGN)%,%,$(subst _,/,$(1)))
+
+# each view of both steppings and every speed grade against its layout, the sign-off's port timing at SS and the project's constraints.
 # The sessions read each stepping's sign-off run, which must have been made on the same layout
 COMPARE := build/compare-views
 COMPARE_LAYOUTS := build
 COMPARE_INPUTS := req_valid clk req_data[0] clk res_ready clk rst_n clk rst_n aclk scan_in[0] clk s_axi_awaddr[0] aclk s_axi_wvalid aclk
 COMPARE_OUTPUTS := req_ready res_valid res_data[0] res_data[319] s_axi_rdata[0] s_axi_bvalid scan_out[0]
 COMPARE_THROUGH := rst_n req_ready
-.PHONY: check-abstract-fails compare-views compare-views-$(DESIGN) compare-views-$(DESIGN)_b0
-compare-views: compare-views-$(DESIGN) compare-views-$(DESIGN)_b0
+COMPARE_LEVELS := $(DESIGN) $(DESIGN)_b0 $(SPEED_GRADES:%=$(DESIGN)_%)
+.PHONY: check-abstract-fails compare-views $(COMPARE_LEVELS:%=compare-views-%)
+compare-views: $(COMPARE_LEVELS:%=compare-views-%)
 
-compare-views-$(DESIGN) compare-views-$(DESIGN)_b0: compare-views-%:
+$(COMPARE_LEVELS:%=compare-views-%): compare-views-%:
 	@for mode in $(MODES); do \
 	  mkdir -p $(COMPARE)/$*/$$mode; \
 	  echo "compare session $* $$mode"; \
 	  DEF=$(COMPARE_LAYOUTS)/$*/final/$(DESIGN).def SIGNOFF_STA=build/signoff/$*/timing/$$mode/SS/sta.tcl \
 	    SPEF=build/signoff/$*/parasitics/SS.spef VIEW_SPEF=$(COMPARE_LAYOUTS)/$*/views/$(DESIGN).spef \
-	    VIEW_SDC=$(COMPARE_LAYOUTS)/$*/views/$(DESIGN)_$$mode.sdc SDC=$(if $(filter %_b0,$*),constraints/b0,constraints)/$$mode.sdc \
+	    VIEW_SDC=$(COMPARE_LAYOUTS)/$*/views/$(DESIGN)_$$mode.sdc SDC=$(call level_constraints,$*)/$$mode.sdc \
 	    MODE=$$mode OUT=$(COMPARE)/$*/$$mode INPUTS='$(COMPARE_INPUTS)' OUTPUTS='$(COMPARE_OUTPUTS)' THROUGH='$(COMPARE_THROUGH)' \
 	    timeout 1800 openroad -no_splash -no_init -threads $(THREADS) -exit scripts/compare_views.tcl > $(COMPARE)/$*/$$mode.log 2>&1 \
 	    && grep -q "compare session ($$mode) finished" $(COMPARE)/$*/$$mode.log \
@@ -253,7 +278,7 @@ check-eco:
 check-eco-fails:
 	! python3 scripts/eco_counts.py --start tests/cases/eco_start.def --eco tests/cases/eco_bad.def --settings flow/settings.tcl
 
-# the worst path of each kind inside the block, on each stepping's final DEF with its sign-off run's extraction
+# the worst path of each kind inside the block, on each stepping's and speed grade's final DEF with its sign-off run's extraction
 # and constraints as read: setup at SS and hold at FF in both modes. Hold buffers are sorted in shift mode,
 # where every one of them reaches a timed end; the scan_en tree's reach none while functional mode holds it. The sessions always run, and never ask for
 # the layouts to be built. Two at a time (-j2) need THREADS=2
@@ -262,6 +287,9 @@ PATHS_A0_DEF ?= $(BUILD)/final/$(DESIGN).def
 PATHS_A0_RUN ?= build/signoff/$(DESIGN)
 PATHS_B0_DEF ?= $(BUILD_B0)/final/$(DESIGN).def
 PATHS_B0_RUN ?= build/signoff/$(DESIGN)_b0
+PATHS_1G2_DEF ?= build/$(DESIGN)_1g2/final/$(DESIGN).def
+PATHS_1G2_RUN ?= build/signoff/$(DESIGN)_1g2
+PATH_STEPPINGS := a0 b0 1g2
 PATH_SESSIONS := func_SS_setup shift_SS_setup func_FF_hold shift_FF_hold
 PATH_CATEGORIES ?=
 .PHONY: worst-paths worst-paths-fails
@@ -278,10 +306,11 @@ endef
 session_word = $(word $(1),$(subst _, ,$(2)))
 $(foreach session,$(PATH_SESSIONS),\
   $(eval $(call worst_paths_session,a0,A0,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session))))\
-  $(eval $(call worst_paths_session,b0,B0,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session)))))
+  $(eval $(call worst_paths_session,b0,B0,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session))))\
+  $(eval $(call worst_paths_session,1g2,1G2,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session)))))
 
-worst-paths: $(foreach stepping,a0 b0,$(foreach session,$(PATH_SESSIONS),$(PATHS)/$(stepping)/$(session)/paths.tsv))
-	python3 scripts/worst_paths.py --dir $(PATHS) --steppings a0 b0 --sessions $(PATH_SESSIONS) --hold-buffers shift_FF_hold
+worst-paths: $(foreach stepping,$(PATH_STEPPINGS),$(foreach session,$(PATH_SESSIONS),$(PATHS)/$(stepping)/$(session)/paths.tsv))
+	python3 scripts/worst_paths.py --dir $(PATHS) --steppings $(PATH_STEPPINGS) --sessions $(PATH_SESSIONS) --hold-buffers shift_FF_hold
 
 # each must be turned down: a path kind that does not exist, an extraction of another layout,
 # and a kind that finds no path
