@@ -44,6 +44,36 @@ if {[info exists ::env(HOLD_HOOK)]} {
   repair_timing -hold -hold_margin $repair_hold_margin
 }
 read_sdc $::env(SDC)
+
+# a speed grade may give a buffer again to an input port that repair left on logic
+if {$restore_port_buffers} {
+  set dbu [$block getDefUnits]
+  set restored 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set logic {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend logic [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {![llength $logic]} {
+      continue
+    }
+    if {[$bterm getIoType] ne "INPUT"} {
+      error "output port [$bterm getName] drives logic, which restoring the port buffers does not mend"
+    }
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $port_buffer -load_pins $logic -buffer_name port_restore -net_name port_restore \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    puts "port buffer restored on [$bterm getName] for [llength $logic] pins"
+    incr restored
+  }
+  puts "port buffers restored: $restored"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 

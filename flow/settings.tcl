@@ -48,6 +48,7 @@ set place_density 0.60
 set utilization_low 44
 set utilization_high 50
 set port_buffer BUFx6f_ASAP7_75t_SL
+set restore_port_buffers 0
 
 # scan
 set scan_chains 12
