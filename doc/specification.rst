@@ -554,11 +554,91 @@ hold buffers at most 10% of the cell area and SLVT cells at most 35%, as in
 A0. The sign-off configuration of B0 freezes ports, logic, clock tree, pins
 and outline against A0's final DEF.
 
+Speed grade 1.2 GHz
+-------------------
+
+The speed grade ``resolver_1g2`` is the released RTL laid out again for
+``clk`` at 1.2 GHz. It has the same outline (the 468 x 337 um L, die area at
+most 157,716 um2), the same pins on the same sides, the same memories, the
+same power grid rules and signal layers M1 to M7, the same scan (12 chains,
+shift at 100 MHz, ``scan_en`` timed from its port in shift mode) and the same
+throughput per cycle as the steppings. The RTL is not changed for it. The
+grade ships after the aging margin of B0 was approved, so it carries B0's
+hold uncertainty and transition limit from the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Speed grade 1.2 GHz
+     - Derivation
+   * - ``clk`` period
+     - 833 ps
+     - 1 / 1.2 GHz = 833.3 ps, taken to the whole picosecond below
+   * - ``aclk`` period
+     - 1,666 ps
+     - divided from ``clk`` by two outside the block, as before
+   * - Shift period
+     - 10 ns
+     - unchanged, 12 chains
+   * - Setup uncertainty
+     - 30 ps; 50 ps between ``clk`` and ``aclk``
+     - as A0 and B0, with the 20 ps port skew on top between the clocks
+   * - Hold uncertainty
+     - 10 ps; 30 ps between ``clk`` and ``aclk``
+     - B0's aging margin, with the 20 ps port skew on top between the clocks
+   * - Maximum data transition
+     - 100 ps
+     - B0's limit
+   * - Clock transition
+     - 80 ps at every clock pin, every corner and mode
+     - unchanged
+   * - Request input budget
+     - 321 ps
+     - 350 / 909 = 38.5% of the period: 320.7 ps, rounded up
+   * - Result output budget
+     - 413 ps
+     - 450 / 909 = 49.5% of the period: 412.4 ps, rounded up
+   * - AXI4-Lite budgets
+     - 825 ps each way
+     - 900 / 1818 = 49.5% of ``aclk``: 824.8 ps, rounded up
+   * - Shift port budgets
+     - 3 ns each way
+     - unchanged
+   * - Memory power for the drop analysis
+     - 1.64 mW for each fakeram7_2048x39 and fakeram7_256x256, 0.66 mW for
+       each smaller macro
+     - 1.5 and 0.6 mW at 1.1 GHz, scaled by 1.2 / 1.1 and rounded up
+   * - Static IR drop
+     - at most 3% per rail at SS
+     - unchanged
+   * - SLVT share, hold-buffer share
+     - at most 35% of cells, at most 10% of cell area
+     - unchanged
+
+Each budget is rounded up, which gives the block the smaller share. What is
+left inside the block at SS: 833 - 30 = 803 ps from register to register,
+833 - 321 - 30 = 482 ps from a request input, 833 - 413 - 30 = 390 ps to a
+result output, and 833 - 321 - 413 - 30 = 69 ps through the one
+combinational port path, ``rst_n`` to ``req_ready`` (79 ps at 1.1 GHz). The
+twelve large memories draw 19.7 mW and the ten small ones 6.6 mW, 26.3 mW in
+all (24 mW at 1.1 GHz), besides the standard cells.
+
+The grade's constraints are written from the released files: the grade's
+functional constraints give the periods and budgets above and read B0's,
+which read A0's and add the aging margin; its shift constraints are B0's. Its
+design description is design.json with the grade's clock periods, so the
+bench's workload, which gives the activity for the power check, runs at
+833 ps. The grade has no change of its own against another layout: it is
+laid out from the synthesized netlist by the same flow and stages, with the
+grade's settings where it needs them.
+
 Limits
 ------
 
-The specification's limits are in the sign-off configuration's limits file:
-the level ``resolver``, the clocks ``clk`` and ``aclk``, the modes ``func``
+The specification's limits are in the sign-off configuration's limits files,
+one for the steppings and one for the speed grade: the levels ``resolver``
+and ``resolver_1g2``, the clocks ``clk`` and ``aclk``, the modes ``func``
 and ``shift``, the port prefixes ``req_``, ``res_``, ``s_axi_`` and
 ``scan_``, and the bench figures named under Throughput. What the sign-off
 command does not measure (utilization of the L, clock slew at every pin, SLVT
