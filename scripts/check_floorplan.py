@@ -288,9 +288,10 @@ def chains(layout, settings, outputs, inputs, figures):
             net_of[(inst, pin)] = net
     port_net = {name: pin["net"] for name, pin in layout["pins"].items()}
 
-    # repair may put buffers or inverter pairs between the links of a chain
+    # repair may put buffers or inverter pairs between the links of a chain, clock inverters among them
+    # (CKINVDC, which repair used on a chain link of the speed grade)
     def buffer(inst):
-        return components[inst]["master"].startswith(("BUF", "HB", "INV"))
+        return components[inst]["master"].startswith(("BUF", "HB", "INV", "CKINV"))
 
     def reach(net):
         """Nets reached through buffers and inverters, with the scan inputs and ports among their loads."""
@@ -320,7 +321,7 @@ def chains(layout, settings, outputs, inputs, figures):
             if source is None:
                 return None
             master = components[source[0]]["master"]
-            follow = "CLK" if master.startswith("ICG") else "A" if master.startswith(("BUF", "INV", "HB")) else None
+            follow = "CLK" if master.startswith("ICG") else "A" if master.startswith(("BUF", "INV", "HB", "CKINV")) else None
             if follow is None:
                 return None
             net = net_of.get((source[0], follow))
