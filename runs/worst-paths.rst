@@ -327,3 +327,80 @@ start at registers and memories only, so input ports clocked by the other
 clock show in the port kinds. The hold-buffer kinds come from the ends
 each buffer reaches under the shift constraints, not from the path that made
 the repair add it. The suggested changes were not tried.
+
+Speed grade 1.2 GHz
+-------------------
+
+``make worst-paths`` now runs the same sessions on the speed grade's final
+DEF (SHA-256 ``78b9757d``) with the extraction and constraints of its whole
+run ``1g2-whole`` (folder ``build/signoff/g3-whole``), beside A0 and B0 as
+above (``PATHS_A0_RUN=build/signoff/closure-a0
+PATHS_B0_RUN=build/signoff/closure-b0``, two sessions at a time at two
+threads each; exit 0, 156 paths from three layouts). A0's and B0's rows came
+out as in the tables above. The grade's figures, slack in ps (cells on the
+data path, wire share):
+
+.. list-table:: Speed grade 1.2 GHz, func mode
+   :header-rows: 1
+
+   * - Kind
+     - Setup at SS (833 ps)
+     - Hold at FF (10 ps; 30 ps between the clocks)
+   * - ``walker_to_bank``
+     - +138.7 (19, 5.4%)
+     - +37.1 (6, 3.0%)
+   * - ``bank_to_walker``
+     - +140.9 (15, 3.5%)
+     - +34.0 (3, 2.9%)
+   * - ``session_gather``
+     - +221.0 (12, 2.7%)
+     - +39.1 (4, 1.0%)
+   * - ``collector_to_rewrite``
+     - +383.5 (8, 3.0%)
+     - +10.1 (2, 2.7%)
+   * - ``result_bus``
+     - +21.2 (9, 6.5%)
+     - +26.6 (3, 5.8%)
+   * - ``clk_to_aclk``
+     - +255.5 (10, 1.3%)
+     - +38.2 (5, 4.4%)
+   * - ``aclk_to_clk``
+     - +146.3 (13, 3.8%)
+     - +15.3 (3, 5.3%)
+   * - ``memory_inputs``
+     - +144.7 (15, 4.4%)
+     - +9.6 (2, 1.9%)
+   * - ``memory_outputs``
+     - +276.9 (5, 7.0%)
+     - +135.9 (3, 0.3%)
+   * - ``input_to_register``
+     - +39.4 (11, 7.3%)
+     - +3.6 (3, 14.1%)
+   * - ``register_to_output``
+     - +21.2 (9, 6.5%)
+     - +42.6 (3, 1.5%)
+   * - ``input_to_output``
+     - +12.1 (3, 1.7%)
+     - +17.9 (3, 2.9%)
+   * - ``scan_input``
+     - +113.8 (8, 2.1%)
+     - +5.7 (2, 0.3%)
+
+The walker and bank loop is not the grade's tightest path: setup repair at
+833 ps took ``walker_to_bank`` to +138.7 ps, where A0's layout would have
+kept +8.7 ps at the shorter period (+84.7 ps less 76 ps). The tightest paths inside the block are now
+the result bus into ``res_data`` (+21.2 ps, ``u_result_fifo.output_q[314]``
+to ``res_data[314]``, with the 413 ps output budget), and the grade's figure
+is the port path ``rst_n`` to ``req_ready`` (+12.1 ps of the 69 ps that the
+budgets leave it). The worst crossing hold at FF is +15.3 ps from ``aclk`` to
+``clk`` (``u_update.u_command_queue.g_entry[0].word[131]`` to
+``u_rewrite.port_addr_q[2]``) and +38.2 ps from ``clk`` to ``aclk``, both
+after the 30 ps of hold uncertainty between the clocks. Shift-mode setup is
+above +3,900 ps for every kind.
+
+The grade's 5,978 hold buffers (496.6 um2, 5.3% of the cell area) serve
+4,649 scan inputs, 425 memory pins, 401 crossings and 503 other ends. The
+scan inputs and the crossings take the growth against A0: the 10 ps hold
+uncertainty raises every scan stitch's target, and the 30 ps between the
+clocks every crossing's. 2,829 of the 2,975 padded scan inputs are launched
+from behind another clock gate.
