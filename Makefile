@@ -71,10 +71,11 @@ PICTURE_DEF ?= $(BUILD)/place.def
 PICTURE_NAME ?= place
 PICTURE_WIDTH ?= 1300
 PICTURE_HIDDEN ?= M1 M2 M3
+PICTURE_HEAT_MAP ?= $(if $(filter place,$(PICTURE_NAME)),Placement Density)
 picture: $(PICTURE_DEF)
 	@mkdir -p runs $(BUILD)/logs
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=$(abspath runs/$(LEVEL)_$(PICTURE_NAME).png) \
-	  WIDTH=$(PICTURE_WIDTH) HIDDEN_LAYERS="$(PICTURE_HIDDEN)" \
+	  WIDTH=$(PICTURE_WIDTH) HIDDEN_LAYERS="$(PICTURE_HIDDEN)" HEAT_MAP="$(PICTURE_HEAT_MAP)" \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_$(PICTURE_NAME).log 2>&1
 
 # congestion of the layout that went to detailed routing, from the open router's own global routing

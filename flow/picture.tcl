@@ -15,4 +15,8 @@ set options [list {Nets/Power false} {Nets/Ground false} {{Instances/Physical/Fi
 foreach layer $::env(HIDDEN_LAYERS) {
   lappend options [list Layers/$layer false]
 }
+# a placement, whose cells are too small to draw at this width, is shown by its cell density
+if {[info exists ::env(HEAT_MAP)] && $::env(HEAT_MAP) ne ""} {
+  lappend options [list "Heat Maps/$::env(HEAT_MAP)" true]
+}
 save_image -width $::env(WIDTH) {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(IMAGE)
