@@ -6,7 +6,9 @@ it, in two rounds. Each finding was shown with a concrete failing case. The
 table gives the case, its severity, the fix now in the specification and the
 test or run that covers it. A bench run is named by its plusargs. Items H1 to
 H3 came later, from reading the constraints, run records and layout pictures
-of the signed-off layouts as the block's receiver would.
+of the signed-off layouts as the block's receiver would. Items G1 to G4 are
+the speed grade 1.2 GHz's, read from its limits, constraints and sign-off
+run before its release.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +185,43 @@ of the signed-off layouts as the block's receiver would.
        while ``scan_en`` is 0, so no test at the ports tells it apart.
      - ``test=priority`` (catches 27); ``test=updates`` (bank rewrites);
        103 is listed as a survivor in the verification plan
+   * - G1
+     - The grade's limits bind only each clock's own uncertainty (10 ps hold,
+       30 ps setup). A crossing between ``clk`` and ``aclk`` signed off at
+       +0 ps of hold against 10 ps would fail by up to 20 ps once the chip's
+       port skew is there, and sign-off would not notice it.
+     - Serious
+     - The grade's constraints read B0's, which set 30 ps of hold and 50 ps
+       of setup uncertainty between the clocks, the 20 ps port skew on top.
+     - Run ``1g2-whole``: worst crossing hold at FF +15.3 ps (``aclk`` to
+       ``clk``) and +38.2 ps (``clk`` to ``aclk``), setup at SS +146.3 ps
+       and +255.5 ps, read from its timing in ``runs/worst-paths.rst``
+   * - G2
+     - The memories draw power in proportion to the clock. With the 1.1 GHz
+       figures (1.5 and 0.6 mW), the grade's drop would be judged 2.3 mW
+       light.
+     - Moderate
+     - The grade's limits give 1.64 and 0.66 mW, scaled by 1.2 / 1.1 and
+       rounded up, and sign-off adds them in its drop analysis.
+     - Run ``1g2-whole``: static drop at SS 2.34% on VDD and 2.38% on VSS,
+       against 3% (A0 at 1.1 GHz: 2.14% and 2.19%)
+   * - G3
+     - The power check takes the activity of the bench's workload. With the
+       released description the workload runs ``clk`` at 909 ps, which is
+       not the grade's signed-off period.
+     - Moderate
+     - The grade has its own description, generated from design.json with
+       its clock periods (``make designs``, checked in CI), so the bench
+       applies 833 ps and 1,666 ps.
+     - Run ``1g2-whole``: the power check reads the workload at 0.833 and
+       1.666 ns, as the functional mode signs off, 123.1 mW at SS
+   * - G4
+     - A release run fails while any row stands in ``signoff/pending``, so a
+       grade released with an open item would be handed over as signed off
+       only if that row were dropped.
+     - Moderate
+     - Release 1.1 runs ``--release`` for all three levels; an open item of
+       the grade stays in ``signoff/pending`` and its release run is then
+       recorded as failing, with the README saying that the grade is not
+       signed off.
+     - Run ``release-1.1`` (``runs/release-1.1.rst``)
