@@ -261,6 +261,28 @@ Software should:
   are written one after the other and a lookup between the two writes sees a
   mix.
 
+Speed grade 1.2 GHz
+-------------------
+
+The speed grade ``resolver_1g2`` is the same RTL laid out again for ``clk``
+at 833 ps and ``aclk`` at 1,666 ps. Its ports, pin places, outline, memories
+and supply straps are those of A0 and B0, so its LEF abstract has the same
+pins and the same L, and a chip floorplan built for the steppings takes it
+unchanged. Its cells, wires and clock tree are its own, so its views are its
+own too: it is not a change of A0 and has no B0.
+
+Port timing at 1.2 GHz: inputs on ``clk`` arrive at most 321 ps after the
+clock at the block's registers (mean arrival), outputs on ``clk`` leave at
+least 413 ps before the next edge, and AXI4-Lite ports have 825 ps each way
+against ``aclk``. ``rst_n`` reaches ``req_ready`` with 69 ps between the two
+ports in the block's budget. Hold uncertainty is 10 ps, 30 ps between the
+clocks, as in B0, and the port skew between ``clk`` and ``aclk`` must stay at
+most 20 ps, as for the steppings. Shift mode is the steppings'.
+
+``make views`` under the grade (``make GRADE=1g2 views``, which ``make
+signoff`` runs) writes its views into ``build/resolver_1g2/views/``, the same
+files as for the steppings, from the grade's constraints.
+
 Rebuilding the release
 ----------------------
 
@@ -271,9 +293,9 @@ empty build folder::
 
    make signoff
 
-builds synthesis, the A0 layout, the B0 change and the views of both
-steppings, runs the sign-off command on both configurations and runs the
-project's own checks on both layouts. The stages are deterministic at the
+builds synthesis, the A0 layout, the B0 change, the speed grade's layout and
+the views of all three, runs the sign-off command on the three
+configurations and runs the project's own checks on the three layouts. The stages are deterministic at the
 pinned thread count, so a rebuild gives the same DEF and netlist, byte for
 byte. The results lie in these places:
 
@@ -283,20 +305,25 @@ byte. The results lie in these places:
    * - Item
      - A0
      - B0
+     - Speed grade 1.2 GHz
    * - Routed database, DEF, GDS, netlist
      - ``build/resolver/final/``
      - ``build/resolver_b0/final/``
+     - ``build/resolver_1g2/final/``
    * - LEF, Liberty at SS, TT and FF, SPEF, SDC by mode
      - ``build/resolver/views/``
      - ``build/resolver_b0/views/``
+     - ``build/resolver_1g2/views/``
    * - Sign-off reports
      - ``build/signoff/resolver/``
      - ``build/signoff/resolver_b0/``
+     - ``build/signoff/resolver_1g2/``
    * - Own checks
      - ``build/checks/``
      - ``build/checks_b0/``
+     - ``build/checks_1g2/``
 
 The B0 change is ``flow/eco_b0.tcl``, run by ``make eco``, and ``make
 check-eco`` prints its counts against A0. ``signoff run
-signoff/resolver.toml --release`` and the same for ``resolver_b0`` then
-apply the release bars to the built layouts.
+signoff/resolver.toml --release`` and the same for ``resolver_b0`` and
+``resolver_1g2`` then apply the release bars to the built layouts.

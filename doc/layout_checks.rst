@@ -58,6 +58,12 @@ time-out, and a simulation passes only on its closing pass line.
 
 ``make own-checks-b0`` runs the same checks on the B0 layout, with B0's
 constraints, and then ``check-eco``. Its results are in ``build/checks_b0``.
+``make own-checks GRADE=1g2`` runs the same checks as ``make own-checks``
+on the speed grade's layout in ``build/resolver_1g2``, with the grade's
+constraints and its sign-off run's extraction, into ``build/checks_1g2``;
+``make signoff`` runs it after the steppings' checks. The grade has no
+change counts. The limits are the same for all three layouts, 80 ps of clock
+slew included.
 
 The layout is chosen with ``FINAL_DEF`` and the netlist with
 ``FINAL_NETLIST``, for example ``make check-clock-slew
@@ -152,7 +158,13 @@ Floorplan
 ---------
 
 ``scripts/check_floorplan.py`` is the floorplan check of the layout flow,
-run here on the final layout. Utilization counts every cell and macro but
+run here on the final layout. It traces the scan chains in the DEF as well,
+through buffers, hold buffers and inverters. Until commit ``bc394bc`` it did
+not follow the kit's clock inverters (CKINVDC): on the speed grade's first
+final layout its trace of chain 0 stopped after 776 of 887 flops and found
+111 flops on no chain, while the netlist trace and the shift run of the same
+netlist passed. The setup repair had put a CKINVDCx16 on that link. The
+trace now follows them, and the check passes on all three layouts. Utilization counts every cell and macro but
 the fill and decap cells, taps and the tree and repair buffers included, so
 the window of the layout settings must still hold after the tree and
 routing.
