@@ -624,6 +624,12 @@ combinational port path, ``rst_n`` to ``req_ready`` (79 ps at 1.1 GHz). The
 twelve large memories draw 19.7 mW and the ten small ones 6.6 mW, 26.3 mW in
 all (24 mW at 1.1 GHz), besides the standard cells.
 
+The grade's planned size is about 58,000 placed cells, against 50,000 for
+the steppings. The first layouts at 833 ps placed 57,968 cells (A0 placed
+50,556 from the same RTL and settings), since synthesis and repair use
+faster and more cells at the shorter period (SLVT 5,126 against 2,444 after
+placement); the limits' ceiling for the grade is 100,000 cells.
+
 The grade's constraints are written from the released files: the grade's
 functional constraints give the periods and budgets above and read B0's,
 which read A0's and add the aging margin; its shift constraints are B0's. Its
