@@ -260,3 +260,45 @@ it).
      - 0
      - 52,895 (A0), 52,899 (B0)
      - release-1.0.rst
+   * - ``1g2-first``
+     - ``3e9fdcf``, speed grade 1.2 GHz
+     - routed; sign-off ``--only slack,electrical,clocks``: electrical fails,
+       two ports left on logic by setup repair
+     - +12.0
+     - 0
+     - +2.8 (FF, 10 ps)
+     - 0
+     - 0 (router)
+     - 53,110
+     - 1g2-first.rst
+   * - ``1g2-keep``
+     - uncommitted trial on ``c5f8f9a``
+     - routed; sign-off timing: setup fails on ``scan_out[11]`` and
+       ``scan_in[11]``
+     - -47.4
+     - -47.8
+     - +4.5 (FF, 10 ps)
+     - 0
+     - 0 (router)
+     - 53,117
+     - 1g2-keep.rst
+   * - ``1g2-restore``
+     - ``9ff62fc``
+     - routed; sign-off timing, electrical and clocks pass
+     - +12.1
+     - 0
+     - +3.6 (FF, 10 ps)
+     - 0
+     - 0 (router)
+     - 53,110
+     - 1g2-restore.rst
+   * - ``1g2-whole``
+     - ``9ff62fc``
+     - whole sign-off with ``--record``: SIGNOFF PASS (28 checks)
+     - +12.1
+     - 0
+     - +16.5, +9.3, +3.6 (SS, TT, FF)
+     - 0
+     - 0
+     - 53,110
+     - 1g2-restore.rst
