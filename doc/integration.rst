@@ -196,6 +196,23 @@ with the same values. Every port delay has another reference pin than the
 sign-off's (796 on ``clk`` and 214 on ``aclk``), a register whose clock
 arrives within 1.7 ps of the sign-off's at SS.
 
+The speed grade's views were compared in the same way (``make
+compare-views-resolver_1g2`` on its layout of ``9ff62fc``, judged by its
+whole run ``1g2-whole``; ``build/compare-views/resolver_1g2.txt``). The
+sessions gave the sign-off's worst slacks at SS (setup +12.1 ps and hold
++16.5 ps in functional mode, +3,913.1 and +16.5 ps in shift mode). Against
+the flat timing without derates on its own SPEF, its clock-to-output,
+port-to-port and clock tree arcs lie within 3.6 ps. Against the sign-off's
+derated timing its input hold times are 3.3 to 6.0 ps shorter, and its
+input setup times 0.4 ps shorter to 7.6 ps longer, so the chip's margins at
+the grade's inputs must cover 6.0 ps of hold and 0.4 ps of setup besides its
+own. Its SPEF holds all 67,903 signal nets of two pins or more and the
+netlist's 65,416 instances, with 6.6% more capacitance than the sign-off's
+in total and 14.6% at the median net. Its constraints views hold the same
+values as the grade's constraints and the sign-off's, with other reference
+registers for the port delays (796 on ``clk``, 214 on ``aclk``) whose clock
+arrives within 2.5 ps of the sign-off's.
+
 Memories' typical timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
