@@ -302,3 +302,25 @@ it).
      - 0
      - 53,110
      - 1g2-restore.rst
+   * - ``worst-paths`` (three layouts)
+     - layouts of ``96f54a4`` (A0, B0) and ``9ff62fc`` (speed grade), with the
+       extractions of ``closure-a0``, ``closure-b0`` and ``1g2-whole``
+     - worst path of each kind, setup SS and hold FF, both modes; hold
+       buffers by kind of end
+     - +20.5 (A0, B0), +12.1 (speed grade)
+     - not read
+     - +4.8 (A0), +0.7 (B0), +3.6 (speed grade), FF
+     - not read
+     - not read
+     - 52,895 (A0), 52,899 (B0), 53,110 (speed grade)
+     - worst-paths.rst, section Speed grade 1.2 GHz
+   * - ``compare-views-1g2``
+     - views and layout of ``9ff62fc``
+     - each view of the speed grade against its layout and ``1g2-whole``
+     - +12.1
+     - not read
+     - +16.5, SS
+     - not read
+     - not read
+     - 53,110
+     - integration notes, section Comparison of the views
