@@ -53,7 +53,12 @@ Testbench
 It instantiates ``resolver`` as ``dut`` and reaches it only through its ports.
 ``clk`` has the period given by ``+period_ns`` (0.909 ns by default) and
 ``aclk`` toggles at every rising edge of ``clk``, so it rises at every other
-one. A run is chosen with ``+test=NAME``.
+one. A run is chosen with ``+test=NAME``. The testbench is locked as
+released; the sign-off command gives it the first clock's period of the
+level it judges, 0.909 ns for A0 and B0 and 0.833 ns for the speed grade
+1.2 GHz, whose whole run ``1g2-whole`` passed every bench run, the gate-level
+runs, coverage (100% of lines and branches) and the mutants with the same
+survivor, 103, as the steppings.
 
 Every table is loaded through AXI4-Lite after reset, so a run does not depend
 on the start state of the memories. Both resets are held for six ``aclk``
