@@ -17,13 +17,13 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 909 ps (1.1 GHz).
+     - Core clock, 909 ps (1.1 GHz; 833 ps, 1.2 GHz, in the speed grade).
    * - ``rst_n``
      - in
      - Reset of the ``clk`` domain, active low, synchronous to ``clk``.
    * - ``aclk``
      - in
-     - AXI4-Lite clock, 1818 ps, divided from ``clk`` outside the block. Its
+     - AXI4-Lite clock, 1818 ps (1666 ps in the speed grade), divided from ``clk`` outside the block. Its
        rising edges coincide with every other rising edge of ``clk``.
    * - ``s_axi_aresetn``
      - in
