@@ -289,9 +289,11 @@ def chains(layout, settings, outputs, inputs, figures):
     port_net = {name: pin["net"] for name, pin in layout["pins"].items()}
 
     # repair may put buffers or inverter pairs between the links of a chain, clock inverters among them
-    # (CKINVDC, which repair used on a chain link of the speed grade)
+    # (CKINVDC, which repair used on a chain link of the speed grade); the clock trace passes the same cells
+    passing = ("BUF", "HB", "INV", "CKINV")
+
     def buffer(inst):
-        return components[inst]["master"].startswith(("BUF", "HB", "INV", "CKINV"))
+        return components[inst]["master"].startswith(passing)
 
     def reach(net):
         """Nets reached through buffers and inverters, with the scan inputs and ports among their loads."""
@@ -321,7 +323,7 @@ def chains(layout, settings, outputs, inputs, figures):
             if source is None:
                 return None
             master = components[source[0]]["master"]
-            follow = "CLK" if master.startswith("ICG") else "A" if master.startswith(("BUF", "INV", "HB", "CKINV")) else None
+            follow = "CLK" if master.startswith("ICG") else "A" if master.startswith(passing) else None
             if follow is None:
                 return None
             net = net_of.get((source[0], follow))
