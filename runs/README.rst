@@ -324,3 +324,26 @@ it).
      - not read
      - 53,110
      - integration notes, section Comparison of the views
+   * - ``release-1.1``
+     - ``c2e174c``, clean clone inside the project's folder, empty build
+       folder and HOME
+     - make signoff (three levels and their own checks), then the three
+       release runs: SIGNOFF PASS each, lock compared
+     - +20.5 (A0, B0), +12.1 (speed grade)
+     - 0
+     - +4.8 (A0), +0.7 (B0), +3.6 (speed grade), FF
+     - 0
+     - 0
+     - 52,895 (A0), 52,899 (B0), 53,110 (speed grade)
+     - release-1.1.rst
+   * - ``drc-draws``: ``drc-a0-seed2`` to ``5``, ``drc-b0-seed2`` to ``5``
+       and ``drc-1g2-seed2`` to ``5`` drawn again on the released layouts
+     - layouts of ``96f54a4`` (A0, B0) and ``9ff62fc`` (speed grade)
+     - four further DRC draws on each released layout
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 in each draw (none beyond a stock block's)
+     - not read
+     - drc-draws.rst

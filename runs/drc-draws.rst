@@ -1,0 +1,73 @@
+drc-draws
+=========
+
+Each run of the sign-off command's DRC check reads 320 of the die's 1,598
+windows of about 10 um, drawn by a seed. Four further draws (``signoff run
+CONFIG --only drc --seed N``, seeds 2 to 5, each with its own ``--out
+build/signoff/drc-LAYOUT-seedN``) were read on each
+released layout: A0 and B0 of ``96f54a4`` (final DEF SHA-256 ``5b0f2682``
+and ``d54c9786``, as release 1.0 and release 1.1 hand them over) and the
+speed grade's of ``9ff62fc`` (``78b9757d``). The first draw of each layout is
+the one of its whole run (``closure-a0``, ``closure-b0``, ``1g2-whole``).
+
+``scripts/drc_windows.py`` places each window that a draw read by the median
+of the markers in its report (stock markers lie in almost every window) on
+the die's grid of 47 x 34 windows, and counts the distinct places over the
+draws. A window with no marker cannot be placed and is left out of the
+count, and two windows may fall on one place, so the count is a lower bound
+of the windows read. The script fails on a folder with no window reports
+(seen on an empty folder) and on a window count that is no such grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Draw
+     - Verdict
+     - Windows read
+     - Placed, distinct
+     - Time
+   * - A0
+     - whole run ``closure-a0``
+     - PASS, no marker beyond a stock block's
+     - 320
+     - 295
+     - in the whole run
+   * - A0
+     - seeds 2, 3, 4, 5
+     - PASS in each, no marker beyond a stock block's
+     - 320 each
+     - 289, 288, 292, 291
+     - 2,300, 2,093, 2,776, 2,757 s, three cores each
+   * - B0
+     - whole run ``closure-b0``
+     - PASS, no marker beyond a stock block's
+     - 320
+     - 295
+     - in the whole run
+   * - B0
+     - seeds 2, 3, 4, 5
+     - PASS in each, no marker beyond a stock block's
+     - 320 each
+     - 289, 288, 291, 291
+     - 2,317, 2,086, 2,746, 2,712 s, three cores each
+   * - Speed grade
+     - whole run ``1g2-whole``
+     - PASS, no marker beyond a stock block's
+     - 320
+     - 300
+     - in the whole run
+   * - Speed grade
+     - seeds 2, 3, 4, 5
+     - PASS in each, no marker beyond a stock block's
+     - 320 each
+     - 294, 289, 297, 291
+     - 4,194, 3,087, 3,086, 3,077 s (seed 2 at two cores, the others at three)
+
+Over its five draws, A0 had at least 635 distinct windows read of 1,598
+(39.7%), B0 at least 634 (39.7%) and the speed grade at least 622 (38.9%). Up to 32 windows of a draw had no
+marker and are not in these counts. The draws repeat windows far more often
+than independent uniform draws would (two draws of 320 would share about 64
+windows; seeds 2 and 3 on A0 shared 172 of their placed windows), so more
+seeds add fewer new windows each. No run has read every window, and the DRC
+result covers a sample of the die.
