@@ -7,7 +7,9 @@ SPEED_GRADES := 1g2
 LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
 BUILD := build/$(LEVEL)
 BUILD_B0 := build/$(DESIGN)_b0
-CONSTRAINTS := constraints$(if $(GRADE),/$(GRADE))
+# the constraints folder of a level: resolver, resolver_b0 or resolver_GRADE
+level_constraints = constraints$(patsubst $(DESIGN)%,%,$(subst _,/,$(1)))
+CONSTRAINTS := $(call level_constraints,$(LEVEL))
 THREADS := 4
 export THREADS
 export FLOW_HOME ?= /opt/orfs/flow
@@ -37,8 +39,8 @@ route: $(BUILD)/final/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds
 eco: $(BUILD_B0)/final/$(DESIGN).def $(BUILD_B0)/final/$(DESIGN).v $(BUILD_B0)/final/$(DESIGN).gds
 
-# hand-off views of both steppings beside their GDS, DEF and netlist: LEF, Liberty at SS, TT and FF,
-# SPEF and the constraints of each mode as the timer read them
+# hand-off views of both steppings, or of a speed grade under GRADE, beside their GDS, DEF and netlist:
+# LEF, Liberty at SS, TT and FF, SPEF and the constraints of each mode as the timer read them
 views: $(BUILD)/views/done $(if $(GRADE),,$(BUILD_B0)/views/done)
 
 # the final layout as GDS with the kit's cells; the memories have no layout and stay empty
@@ -241,9 +243,6 @@ check-abstract-fails:
 	grep 'FAIL abstract' $(CHECKS)/abstract/bad.txt
 	grep -q 'FAIL abstract: an obstruction on M1 lies in the notch' $(CHECKS)/abstract/bad.txt
 	grep -q 'FAIL abstract: pin s_axi_bvalid lies in the notch' $(CHECKS)/abstract/bad.txt
-
-# the constraints folder of a level: resolver, resolver_b0 or resolver_GRADE
-level_constraints = constraints$(patsubst $(DESIGN)%,%,$(subst _,/,$(1)))
 
 # each view of both steppings and every speed grade against its layout, the sign-off's port timing at SS and the project's constraints.
 # The sessions read each stepping's sign-off run, which must have been made on the same layout
