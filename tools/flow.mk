@@ -138,7 +138,7 @@ build/%/views/done: build/%/final/$(DESIGN).odb flow/handoff.tcl flow/extraction
 	for run in $(VIEW_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
 	  DB=$< VIEWS=build/$*/views MODE=$$mode CORNER=$$corner \
-	    SDC=$(if $(filter %_b0,$*),constraints/b0,$(CONSTRAINTS))/$$mode.sdc \
+	    SDC=$(call level_constraints,$*)/$$mode.sdc \
 	    $(LAYOUT) -exit flow/handoff.tcl > build/$*/logs/views_$${mode}_$$corner.log 2>&1 \
 	    || { tail -30 build/$*/logs/views_$${mode}_$$corner.log; exit 1; }; \
 	done
