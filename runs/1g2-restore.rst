@@ -68,3 +68,24 @@ same when ``make GRADE=1g2 final`` was run again at 4 threads, the make
 default, in another clone. In that clone ``make final eco`` of the same
 commit rebuilt A0 and B0 with the released DEFs (``5b0f2682``,
 ``d54c9786``).
+
+Own checks
+----------
+
+``make own-checks GRADE=1g2`` on this layout (run ``own-checks-1g2``, the
+scripts of ``9ff62fc``) passed the scan shift through all 12 chains, the
+reset run on RTL and netlist, the clock slew in both modes (worst 77.4 ps at
+SS, against 80 ps) and the cell mix (SLVT 20.6%, hold buffers 5.30% of the
+cell area), and failed the floorplan check::
+
+   FAIL chain 0 ends after 776 flops
+   FAIL 111 of 10613 scan flops are on no chain
+   floorplan check: FAIL
+
+The netlist's chain trace had found 887 flops on chain 0, and the shift run
+of the same netlist passed. The DEF trace stopped at a ``CKINVDCx16`` that
+setup repair had put on the link, since it passed only cells named
+``BUF``, ``HB`` and ``INV``. From ``bc394bc`` it passes the clock inverters
+too, and the floorplan check passes on this layout (utilization 47.35%,
+eleven chains of 887 flops and one of 856, abstract matching) and on A0 and B0. The
+whole set passed on the clean clone of release 1.1 (run ``release-1.1``).

@@ -260,6 +260,17 @@ it).
      - 0
      - 52,895 (A0), 52,899 (B0)
      - release-1.0.rst
+   * - ``1g2-unread``
+     - ``98442c6``, speed grade 1.2 GHz
+     - detailed placement, then stopped: synthesis had read none of the
+       grade's constraints and built for area
+     - -35.3 (placement)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 62,415 placed cells
+     - 1g2-first.rst, first section
    * - ``1g2-first``
      - ``3e9fdcf``, speed grade 1.2 GHz
      - routed; sign-off ``--only slack,electrical,clocks``: electrical fails,
@@ -302,6 +313,17 @@ it).
      - 0
      - 53,110
      - 1g2-restore.rst
+   * - ``own-checks-1g2``
+     - layout of ``9ff62fc``, scripts of ``9ff62fc``
+     - own checks of the speed grade: the floorplan check's chain trace
+       stopped at a clock inverter on chain 0; after ``bc394bc`` all pass
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 53,110
+     - 1g2-restore.rst, section Own checks
    * - ``worst-paths`` (three layouts)
      - layouts of ``96f54a4`` (A0, B0) and ``9ff62fc`` (speed grade), with the
        extractions of ``closure-a0``, ``closure-b0`` and ``1g2-whole``
