@@ -33,17 +33,68 @@ repair_timing -hold -hold_margin $hold_margin
 
 # shift mode times scan_en from its port, so its tree gets slew and hold repair there;
 # the other paths were repaired in functional mode, so only ends that miss are taken
-read_sdc $::env(SHIFT_SDC)
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -global_routing
-repair_design
-set repair_hold_margin $hold_margin
-if {[info exists ::env(HOLD_HOOK)]} {
-  source $::env(HOLD_HOOK)
-} else {
-  repair_timing -hold -hold_margin $repair_hold_margin
+proc repair_shift_mode {hold_margin} {
+  read_sdc $::env(SHIFT_SDC)
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -global_routing
+  repair_design
+  set repair_hold_margin $hold_margin
+  if {[info exists ::env(HOLD_HOOK)]} {
+    source $::env(HOLD_HOOK)
+  } else {
+    repair_timing -hold -hold_margin $repair_hold_margin
+  }
+  read_sdc $::env(SDC)
 }
-read_sdc $::env(SDC)
+repair_shift_mode $hold_margin
+
+# a speed grade may give spare setup slack back for power, to slower flavours and smaller sizes.
+# Clock-path cells and the scan_en tree, which functional mode leaves untimed, keep their cells.
+# Hold at both corners and shift mode, with scan_en timed from its port, are then repaired again
+# where the change made an end miss
+if {$recover_power} {
+  set held {}
+  foreach inst [$block getInsts] {
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL"} {
+      set output [$output getNet]
+    }
+    if {[string match ICG* [[$inst getMaster] getName]] || ($output ne "NULL" && [$output getSigType] eq "CLOCK")} {
+      lappend held [$inst getName]
+    }
+  }
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        lappend held [$inst getName]
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          puts "no load on [$inst getName] in the scan_en tree"
+        } else {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  set held [get_cells $held]
+  puts "held out of power recovery: [llength $held] cells"
+  set_dont_touch $held
+  estimate_parasitics -global_routing
+  repair_timing -recover_power $recover_power -setup_margin $recover_setup_margin
+  unset_dont_touch $held
+  repair_design -slew_margin $recover_slew_margin
+
+  set repair_hold_margin $hold_margin
+  if {[info exists ::env(HOLD_HOOK)]} {
+    source $::env(HOLD_HOOK)
+  } else {
+    repair_timing -hold -hold_margin $repair_hold_margin
+  }
+  repair_shift_mode $hold_margin
+}
 
 # a speed grade may give a buffer again to an input port that repair left on logic
 if {$restore_port_buffers} {

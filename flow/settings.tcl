@@ -53,6 +53,9 @@ set restore_port_buffers 0
 # scan
 set scan_chains 12
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# bands: horizontal bands by position; groups: clock-gate groups in squares of scan_cluster um
+set scan_order bands
+set scan_cluster 40
 
 # clock tree
 # each memory is fed from the tree where the clock arrives this far ahead of the registers' mean
@@ -73,6 +76,12 @@ set clock_skew 30
 set setup_margin 0
 set hold_margin 6
 set hold_prefix hold_
+# percent of the paths with slack whose cells go to slower flavours and sizes after setup repair at global
+# routing, keeping this setup margin in ps; 0 leaves them as repair left them
+set recover_power 0
+set recover_setup_margin 20
+# slower cells can bring a net near its slew limit, which the routed wires then pass
+set recover_slew_margin 10
 
 # routing
 # M6 and M7 carry the memory buses over the encapsulation block and have no pins to reach,
