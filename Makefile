@@ -167,9 +167,11 @@ FINAL_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v) $(BUILD)/pla
 CHECKS := build/checks$(if $(GRADE),_$(GRADE))
 SDC_DIR := $(CONSTRAINTS)
 SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9]*\).*/\1/p' flow/settings.tcl)
-OWN_CHECKS := check-scan-shift check-reset-x check-clock-slew check-cell-mix check-floorplan-final
-OWN_CASES := $(addsuffix -fails,check-scan-chains $(OWN_CHECKS) check-eco bench-rate)
-.PHONY: own-checks own-checks-b0 own-checks-fail check-eco check-eco-fails check-scan-chains $(OWN_CHECKS) $(OWN_CASES) clock-slew-bad
+OWN_CHECKS := check-scan-chains check-scan-shift check-reset-x check-clock-slew check-cell-mix check-floorplan-final
+LIMIT_CASES := check-cell-mix-slvt check-cell-mix-hold-count check-cell-mix-hold-area \
+  check-scan-chains-length check-scan-chains-spread check-scan-chains-ends
+OWN_CASES := $(addsuffix -fails,$(OWN_CHECKS) check-eco bench-rate $(LIMIT_CASES))
+.PHONY: own-checks own-checks-b0 own-checks-fail check-eco check-eco-fails scan-chain-table $(OWN_CHECKS) $(OWN_CASES) clock-slew-bad
 
 include tools/checks.mk
 
@@ -188,12 +190,47 @@ own-checks-fail:
 	if [ -n "$$passed" ]; then echo "bad cases not turned down:$$passed"; exit 1; fi; \
 	echo "every own check turned down its bad case"
 
+# the limits of the cell mix and the chains: the release's settings, then a speed grade's own
+CHECK_SETTINGS := $(addprefix --settings ,flow/settings.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl))
+
 check-scan-chains:
+	python3 scripts/scan_chains.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --def $(FINAL_DEF) $(CHECK_SETTINGS) \
+	  --record $(BUILD)/scan_chains.txt --out $(CHECKS)/scan/chains.txt
+
+# the chains as traced, for the shift testbench, whatever the limits on their lengths and ends give
+scan-chain-table:
 	python3 scripts/scan_chains.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
 	  --record $(BUILD)/scan_chains.txt --out $(CHECKS)/scan/chains.txt
 
 check-scan-chains-fails:
 	! python3 scripts/scan_chains.py --netlist tests/cases/scan_chains_bad.v --chains 2 --out $(CHECKS)/scan_bad/case.txt
+
+# the speed grade's limits, each broken on its own in a copy of the grade's final layout, judged under the grade's settings
+BAD_GRADE := 1g2
+BAD_LAYOUT := build/$(DESIGN)_$(BAD_GRADE)/final/$(DESIGN)
+BAD_SETTINGS := --settings flow/settings.tcl --settings flow/grade_$(BAD_GRADE).tcl
+BAD_DIR := $(CHECKS)/limits_bad
+BREAK := python3 tests/cases/break_layout.py
+
+check-scan-chains-length-fails:
+	$(BREAK) chain-length --netlist $(BAD_LAYOUT).v --chains $(SCAN_CHAINS) --length 888 --out $(BAD_DIR)/length.v
+	! python3 scripts/scan_chains.py --netlist $(BAD_DIR)/length.v --chains $(SCAN_CHAINS) --def $(BAD_LAYOUT).def \
+	  $(BAD_SETTINGS) --out $(BAD_DIR)/length_chains.txt > $(BAD_DIR)/length.txt
+	grep -E '^FAIL chain [0-9]+: 888 flops, over .*scan_chain_limit' $(BAD_DIR)/length.txt
+
+check-scan-chains-spread-fails:
+	$(BREAK) chain-spread --netlist $(BAD_LAYOUT).v --chains $(SCAN_CHAINS) --remove 20 --out $(BAD_DIR)/spread.v
+	! python3 scripts/scan_chains.py --netlist $(BAD_DIR)/spread.v --chains $(SCAN_CHAINS) --def $(BAD_LAYOUT).def \
+	  $(BAD_SETTINGS) --out $(BAD_DIR)/spread_chains.txt > $(BAD_DIR)/spread.txt
+	grep -E '^FAIL clock .* apart, over .*scan_chain_spread_pct' $(BAD_DIR)/spread.txt
+
+check-scan-chains-ends-fails:
+	$(BREAK) chain-ends --netlist $(BAD_LAYOUT).v --def $(BAD_LAYOUT).def --chains $(SCAN_CHAINS) --chain 0 --distance 100 \
+	  --out $(BAD_DIR)/ends.def
+	! python3 scripts/scan_chains.py --netlist $(BAD_LAYOUT).v --chains $(SCAN_CHAINS) --def $(BAD_DIR)/ends.def \
+	  $(BAD_SETTINGS) --out $(BAD_DIR)/ends_chains.txt > $(BAD_DIR)/ends.txt
+	grep -E '^FAIL chain 0: first flop .* is 100\.0 um from scan_in\[0\], over .*scan_end_reach' $(BAD_DIR)/ends.txt
+	grep -E '^FAIL chain 0: last flop .* is 100\.0 um from scan_out\[0\], over .*scan_end_reach' $(BAD_DIR)/ends.txt
 
 # clock slew in each mode at every corner. The sign-off extraction is read only for the layout it was made from
 SLEW_SPEF_DIR := $(if $(filter $(BUILD)/final/$(DESIGN).def,$(FINAL_DEF)),build/signoff/$(LEVEL)/parasitics)
@@ -223,10 +260,26 @@ clock-slew-bad:
 	$(call clock_slew,$(BUILD)/stitch.def,func,,bad)
 
 check-cell-mix:
-	python3 scripts/cell_mix.py --def $(FINAL_DEF) --settings flow/settings.tcl
+	python3 scripts/cell_mix.py --def $(FINAL_DEF) $(CHECK_SETTINGS)
 
 check-cell-mix-fails:
 	! python3 scripts/cell_mix.py --def tests/cases/cell_mix_bad.def --settings tests/cases/cell_mix_bad.tcl
+
+check-cell-mix-slvt-fails:
+	$(BREAK) slvt --def $(BAD_LAYOUT).def $(BAD_SETTINGS) --share 28 --out $(BAD_DIR)/slvt.def
+	! python3 scripts/cell_mix.py --def $(BAD_DIR)/slvt.def $(BAD_SETTINGS) > $(BAD_DIR)/slvt.txt
+	grep -E '^FAIL SLVT share of the cells: 28\.[0-9]+%, over .*slvt_limit_pct' $(BAD_DIR)/slvt.txt
+
+# the layout's own hold buffers are renamed out of the prefix, so only the chosen cells count
+check-cell-mix-hold-count-fails:
+	$(BREAK) hold --def $(BAD_LAYOUT).def $(BAD_SETTINGS) --count 3000 --out $(BAD_DIR)/hold_count.def
+	! python3 scripts/cell_mix.py --def $(BAD_DIR)/hold_count.def $(BAD_SETTINGS) > $(BAD_DIR)/hold_count.txt
+	grep -E '^FAIL hold buffers: 3000 cells, over .*hold_buffer_limit' $(BAD_DIR)/hold_count.txt
+
+check-cell-mix-hold-area-fails:
+	$(BREAK) hold --def $(BAD_LAYOUT).def $(BAD_SETTINGS) --area 260 --out $(BAD_DIR)/hold_area.def
+	! python3 scripts/cell_mix.py --def $(BAD_DIR)/hold_area.def $(BAD_SETTINGS) > $(BAD_DIR)/hold_area.txt
+	grep -E '^FAIL hold-buffer area: 260\.[0-9] um2, over .*hold_buffer_area_limit' $(BAD_DIR)/hold_area.txt
 
 # a final layout is checked together with the abstract of its views
 ABSTRACT = $(if $(filter %/final/$(DESIGN).def,$(FINAL_DEF)),$(FINAL_DEF:%/final/$(DESIGN).def=%/views/$(DESIGN).lef))
@@ -327,5 +380,13 @@ worst-paths-fails:
 	! $(WORST_PATHS_A0) OUT=$(PATHS_FAILS)/empty EXTRA_CATEGORIES=tests/cases/worst_paths_empty.tcl CATEGORIES=result_to_axi \
 	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl > $(PATHS_FAILS)/empty.log 2>&1
 	grep "worst paths: FAIL, no path in result_to_axi" $(PATHS_FAILS)/empty.log
+
+# sign-off power and cell area of a level by group of cells, from its sign-off run's power table.
+# The run must have signed off the level's final DEF as it is now
+POWER_RUN ?= build/signoff/$(LEVEL)
+.PHONY: power-groups
+power-groups:
+	python3 scripts/power_groups.py --run $(POWER_RUN) --def $(BUILD)/final/$(DESIGN).def \
+	  --limits signoff/$(LEVEL).limits.toml --settings flow/settings.tcl
 
 FORCE:

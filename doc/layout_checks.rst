@@ -25,6 +25,11 @@ time-out, and a simulation passes only on its closing pass line.
      - Checks
      - Reads
      - Limit
+   * - ``check-scan-chains``
+     - The chain trace, with each chain's clock, length and distance of its
+       ends from its pins. ``check-scan-shift`` runs it first
+     - netlist, DEF, chain record, layout settings
+     - by level
    * - ``check-scan-shift``
      - Every chain shifts a walking one and a walking zero from
        ``scan_in[i]`` to ``scan_out[i]`` after exactly its length, with its
@@ -42,9 +47,10 @@ time-out, and a simulation passes only on its closing pass line.
      - DEF, Liberty, SDC, parasitics
      - 80 ps
    * - ``check-cell-mix``
-     - SLVT share of the cells and hold-buffer share of the cell area
-     - DEF, LEF
-     - 35%, 10%
+     - SLVT share of the cells, and count, area and area share of the hold
+       buffers
+     - DEF, LEF, layout settings
+     - by level
    * - ``check-floorplan-final``
      - The floorplan check on the final layout, utilization of the L
        included, and the views' abstract against the final DEF
@@ -63,7 +69,8 @@ on the speed grade's layout in ``build/resolver_1g2``, with the grade's
 constraints and its sign-off run's extraction, into ``build/checks_1g2``;
 ``make signoff`` runs it after the steppings' checks. The grade has no
 change counts. The limits are the same for all three layouts, 80 ps of clock
-slew included.
+slew included, except for the targets that the grade's settings add to the
+cell mix and scan chain checks.
 
 The layout is chosen with ``FINAL_DEF`` and the netlist with
 ``FINAL_NETLIST``, for example ``make check-clock-slew
@@ -96,6 +103,52 @@ which the single one came out.
 The trace alone cannot see a fault in a cell's function, such as a scan
 enable that does not reach a flop or a clock gate that stays shut in shift.
 The simulation sees both.
+
+The clock of a chain is found by following the clock pin of each of its
+flops back through buffers, inverters and clock gates (``GCLK`` to ``CLK``)
+to an input port, ``clk`` or ``aclk``. The check fails when a flop's clock
+reaches no port, when a chain has flops of two clocks, and when a chain's
+clock is not the one in the record. The chains of one clock are compared
+with each other. Their spread is the difference between the longest and the
+shortest chain as a percentage of the shortest.
+
+With the layout's DEF, the script also measures the distance of each
+chain's first flop from ``scan_in[i]`` and of its last flop from
+``scan_out[i]``. The distance is Manhattan, from the pin's placed point (the
+centre of its shape in these layouts) to the flop's placed origin, which is
+the lower left corner of the cell as the DEF places it.
+
+The limits are read from the layout settings, ``flow/settings.tcl`` and,
+under ``GRADE``, the grade's file after it, where a later file overrides an
+earlier one. A limit whose key no file sets is not applied, and the output
+lists it as such. The output names the file of every limit that it applies.
+A length or end over its limit fails the check, but the table for the
+testbench is written all the same. Because ``check-scan-shift`` starts from
+``check-scan-chains``, a broken limit also stops the shift run and is
+reported under ``check-scan-shift`` by ``make own-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Limit
+     - A0 and B0
+     - Speed grade 1g2
+   * - ``scan_chain_limit``
+     - Flops in any chain
+     - not applied
+     - 887
+   * - ``scan_chain_spread_pct``
+     - Spread of the chains of one clock
+     - not applied
+     - 1%
+   * - ``scan_end_reach``
+     - Distance of a chain's first and last flop from its pins
+     - not applied
+     - 50 um
+
+The grade's values are set in the last block of ``flow/grade_1g2.tcl``. When
+``scan_end_reach`` is set and no DEF is given, the check fails.
 
 Outputs after reset
 -------------------
@@ -152,7 +205,46 @@ from the kit's LEF. The flavour of a cell is the suffix of its name (``_R``,
 ``_L``, ``_SL``). Tap, fill and decap cells and the macros are left out of
 both shares. Hold buffers are the cells whose instance name begins with the
 prefix that the layout settings give (``hold_buffer_prefix``, or
-``hold_prefix``). A settings file that gives neither fails the check.
+``hold_prefix``). Settings that give neither fail the check. The area of a
+cell is the size of its LEF macro.
+
+The settings files are read as for the scan chains, ``flow/settings.tcl``
+and then the grade's file. The specification's two limits are constants of
+the script and hold for every level. A level's settings can add three
+targets, which are applied as well, and a target that no file sets is
+listed as not applied. Shares are compared unrounded. The flavour table
+prints one decimal, so a share shown there as 20.6% can still be over a
+limit of 20.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Set by
+     - A0 and B0
+     - Speed grade 1g2
+   * - SLVT cells, share of all cells
+     - ``scripts/cell_mix.py``
+     - 35%
+     - 35%
+   * - Hold-buffer area, share of the cell area
+     - ``scripts/cell_mix.py``
+     - 10%
+     - 10%
+   * - SLVT cells, share of all cells
+     - ``slvt_limit_pct``
+     - not applied
+     - 20.6%
+   * - Hold buffers
+     - ``hold_buffer_limit``
+     - not applied
+     - 2,989
+   * - Hold-buffer area
+     - ``hold_buffer_area_limit``
+     - not applied
+     - 248 um2
+
+The grade's targets are set in the last block of ``flow/grade_1g2.tcl``.
 
 Floorplan
 ---------
@@ -197,6 +289,16 @@ Bad cases
 ``make own-checks-fail`` runs each check on a bad input and fails unless
 every one of them is turned down.
 
+The speed grade's targets have one case each. ``tests/cases/break_layout.py``
+makes the bad input at test time from the grade's final layout in
+``build/resolver_1g2/final`` by a single change, and the check judges it
+under the grade's settings. The case passes only when the check fails with
+the line of the setting that was broken, which the target finds with
+``grep``. No case relies on the grade's layout breaking a target of its own,
+and the hold-buffer cases rename the layout's own hold buffers out of the
+prefix first for this reason. The inputs and outputs are kept in
+``build/checks/limits_bad``.
+
 .. list-table::
    :header-rows: 1
 
@@ -222,6 +324,31 @@ every one of them is turned down.
      - ``tests/cases/cell_mix_bad.def`` with its own settings, four of nine
        cells SLVT and three hold buffers
      - both shares
+   * - ``check-cell-mix-slvt-fails``
+     - The grade's DEF with RVT and LVT cells moved to their SLVT masters,
+       in DEF order, until 28% of the cells are SLVT
+     - ``slvt_limit_pct``
+   * - ``check-cell-mix-hold-count-fails``
+     - The grade's DEF with its 3,000 smallest cells named as hold buffers
+       (about 131 um2)
+     - ``hold_buffer_limit``
+   * - ``check-cell-mix-hold-area-fails``
+     - The grade's DEF with its largest cells named as hold buffers until
+       they cover more than 260 um2 (about 680 cells)
+     - ``hold_buffer_area_limit``
+   * - ``check-scan-chains-length-fails``
+     - The grade's netlist with three scan inputs trading nets, so that
+       flops of another chain of ``clk`` move into the middle of the longest
+       chain, which then has 888 flops. Both chains keep their ends
+     - ``scan_chain_limit``
+   * - ``check-scan-chains-spread-fails``
+     - The grade's netlist with 20 flops taken out of the middle of the
+       longest chain and the flops on either side joined
+     - ``scan_chain_spread_pct``
+   * - ``check-scan-chains-ends-fails``
+     - The grade's DEF with the first and last flop of chain 0 placed
+       100 um east of ``scan_in[0]`` and ``scan_out[0]``
+     - ``scan_end_reach``, at both ends
    * - ``check-floorplan-final-fails``
      - ``tests/cases/floorplan_bad.def``, and ``tests/cases/abstract_bad.lef``
        against A0's final DEF, an abstract that blocks the notch and has a

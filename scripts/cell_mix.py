@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold a layout (DEF) to the specification's cell mix: SLVT share of the cells and hold-buffer share of the cell area."""
+"""Hold a layout (DEF) to the specification's cell mix, SLVT share of the cells and hold-buffer share of the cell area,
+and to the tighter SLVT and hold-buffer targets that a level's settings may add."""
 
 import argparse
 import os
@@ -12,12 +13,34 @@ from check_floorplan import read_settings
 SLVT_LIMIT_PCT = 35.0
 HOLD_AREA_LIMIT_PCT = 10.0
 
+# targets that a level's settings may add to the specification's
+SLVT_SETTING = "slvt_limit_pct"
+HOLD_COUNT_SETTING = "hold_buffer_limit"
+HOLD_AREA_SETTING = "hold_buffer_area_limit"
+
 # taps, fill and decaps carry no logic, so they count in neither share
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 # the layout settings name the prefix of the hold buffers that repair inserts
 PREFIX_SETTINGS = ("hold_buffer_prefix", "hold_prefix")
+
+
+def read_layers(paths):
+    """Settings of several files, a later file overriding an earlier one, with the file that set each key."""
+    settings, origin = {}, {}
+    for path in paths:
+        for key, value in read_settings(path).items():
+            settings[key], origin[key] = value, path
+    return settings, origin
+
+
+def amount(value, unit, measured=False):
+    if unit == "%":
+        return f"{value:.2f}%" if measured else f"{value:g}%"
+    if unit == "um2":
+        return f"{value:.1f} um2" if measured else f"{value:g} um2"
+    return f"{value:g} {unit}"
 
 
 def read_sizes(folder):
@@ -47,17 +70,19 @@ def read_components(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="layout settings, repeatable; a later file overrides an earlier one")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms/asap7/lef"))
     args = parser.parse_args()
 
     failures = []
-    settings = read_settings(args.settings)
+    settings, origin = read_layers(args.settings)
     setting = next((name for name in PREFIX_SETTINGS if settings.get(name, "").strip('"')), None)
     prefix = settings[setting].strip('"') if setting else ""
     if not prefix:
-        failures.append(f"{args.settings} sets none of {', '.join(PREFIX_SETTINGS)}, so hold buffers cannot be counted")
+        failures.append(f"{' '.join(args.settings)} set none of {', '.join(PREFIX_SETTINGS)}, "
+                        "so hold buffers cannot be counted")
     memories = settings.get("memories", "").split()
     sizes = read_sizes(pathlib.Path(args.lef_dir))
     components = read_components(args.layout)
@@ -98,12 +123,32 @@ def main():
         print(f"{flavour:<8} {cells[flavour]:>7} {100 * cells[flavour] / total_cells:>6.1f}% {area[flavour]:>10.1f}")
     print(f"{'all':<8} {total_cells:>7} {'':>7} {total_area:>10.1f}")
     print(f"left out: {physical} tap, fill and decap cells, {macros} macros")
-    print(f"hold buffers ({f'{prefix}*, from {setting}' if setting else 'no prefix'}): {hold_cells} cells, {hold_area:.1f} um2, {hold_pct:.2f}% of the cell area")
+    print(f"hold buffers ({f'{prefix}*, {setting} in {origin[setting]}' if setting else 'no prefix'}): "
+          f"{hold_cells} cells, {hold_area:.1f} um2, {hold_pct:.2f}% of the cell area")
 
-    if slvt_pct > SLVT_LIMIT_PCT:
-        failures.append(f"SLVT cells are {slvt_pct:.2f}% of all cells, over {SLVT_LIMIT_PCT:g}%")
-    if hold_pct > HOLD_AREA_LIMIT_PCT:
-        failures.append(f"hold buffers are {hold_pct:.2f}% of the cell area, over {HOLD_AREA_LIMIT_PCT:g}%")
+    # the specification's limits, then those of the level's settings
+    limits = [("SLVT share of the cells", slvt_pct, "%", SLVT_LIMIT_PCT, "scripts/cell_mix.py"),
+              ("hold-buffer share of the cell area", hold_pct, "%", HOLD_AREA_LIMIT_PCT, "scripts/cell_mix.py")]
+    unset = []
+    for label, measured, unit, key in (("SLVT share of the cells", slvt_pct, "%", SLVT_SETTING),
+                                       ("hold buffers", hold_cells, "cells", HOLD_COUNT_SETTING),
+                                       ("hold-buffer area", hold_area, "um2", HOLD_AREA_SETTING)):
+        if key not in settings:
+            unset.append(key)
+            continue
+        try:
+            limits.append((label, measured, unit, float(settings[key]), f"{key} in {origin[key]}"))
+        except ValueError:
+            failures.append(f"{key} in {origin[key]} is not a number: {settings[key]}")
+
+    print(f"{'limit':<34} {'at most':>12} {'measured':>12}  set by")
+    for label, measured, unit, limit, source in limits:
+        print(f"{label:<34} {amount(limit, unit):>12} {amount(measured, unit, True):>12}  {source}")
+        if measured > limit:
+            failures.append(f"{label}: {amount(measured, unit, True)}, over {amount(limit, unit)} ({source})")
+    if unset:
+        print(f"not applied, set in none of {', '.join(args.settings)}: {', '.join(unset)}")
+
     for failure in failures[:50]:
         print(f"FAIL {failure}")
     print("cell mix check:", "FAIL" if failures else "PASS")
