@@ -31,7 +31,7 @@ define simulate_fails
 	@grep -x '$(4) FAIL' $(1).log
 endef
 
-check-scan-shift: check-scan-chains $(CELL_COPIES)
+check-scan-shift: scan-chain-table $(CELL_COPIES)
 	$(call file_list,$(CHECKS)/scan/shift.f,tests/scan_shift_tb.sv $(FINAL_NETLIST))
 	$(call simulate,$(CHECKS)/scan/shift,scan_shift_tb,+chains=$(CHECKS)/scan/chains.txt,SCAN SHIFT)
 
