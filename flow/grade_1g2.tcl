@@ -9,11 +9,18 @@ set restore_port_buffers 1
 # gated branches needed hold buffers at 2,829 of the 2,975 padded scan inputs of the bands' order
 set scan_order groups
 
+# on the grouped chains the tree builder spent 642 more buffers on the data paths (1,455 against 813 on the
+# clk tree) for 0.66 mW more clock power, so the grade's tree is built without them. That tree reaches the
+# session memories from trunk nets, so a feed beyond 20 um gets its repeater, which keeps the trunk's slew
+# under 100 ps, and its scan_en branch into the AXI registers met hold by 2 ps less after routing than
+# before, so shift mode is repaired to a 12 ps hold margin
+set clock_tree_timing 0
+set memory_clock_reach 20
+set shift_hold_margin 12
+
 # 20.6% of the cells were SLVT, most of them where setup repair left slack, and SLVT cells gave 1.16 of the
 # 1.35 mW of the standard cells' leakage at SS
-set recover_power 100
-# the recovery's last step was taken back whole at margins of 20 and 0 ps and kept at 5 ps
-set recover_setup_margin 5
+set threshold_recovery 1
 
 # targets of the recovered layout, held by the own checks
 set slvt_limit_pct 20.6

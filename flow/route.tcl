@@ -46,13 +46,14 @@ proc repair_shift_mode {hold_margin} {
   }
   read_sdc $::env(SDC)
 }
-repair_shift_mode $hold_margin
+repair_shift_mode $shift_hold_margin
 
-# a speed grade may give spare setup slack back for power, to slower flavours and smaller sizes.
-# Clock-path cells and the scan_en tree, which functional mode leaves untimed, keep their cells.
-# Hold at both corners and shift mode, with scan_en timed from its port, are then repaired again
-# where the change made an end miss
-if {$recover_power} {
+# a speed grade may give spare setup slack back for leakage: SLVT cells go to LVT in steps, from the
+# most slack down, and a cell whose path then keeps less than the margin at SS goes back. Clock-path cells
+# and the scan_en tree, which functional mode leaves untimed, keep their flavour. Slew, hold at both
+# corners and shift mode, with scan_en timed from its port, are then repaired again where the change
+# made an end miss
+if {$threshold_recovery} {
   set held {}
   foreach inst [$block getInsts] {
     set output [$inst getFirstOutput]
@@ -60,7 +61,7 @@ if {$recover_power} {
       set output [$output getNet]
     }
     if {[string match ICG* [[$inst getMaster] getName]] || ($output ne "NULL" && [$output getSigType] eq "CLOCK")} {
-      lappend held [$inst getName]
+      dict set held [$inst getName] 1
     }
   }
   set nets [list [[$block findBTerm scan_en] getNet]]
@@ -69,23 +70,53 @@ if {$recover_power} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-        lappend held [$inst getName]
+        dict set held [$inst getName] 1
         set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} {
-          puts "no load on [$inst getName] in the scan_en tree"
-        } else {
+        if {$output ne "NULL"} {
           lappend nets $output
         }
       }
     }
   }
-  set held [get_cells $held]
-  puts "held out of power recovery: [llength $held] cells"
-  set_dont_touch $held
+  puts "held out of threshold recovery: [dict size $held] cells"
+
+  proc output_slack {inst} {
+    get_property [get_pins [$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]] slack_max
+  }
   estimate_parasitics -global_routing
-  repair_timing -recover_power $recover_power -setup_margin $recover_setup_margin
-  unset_dont_touch $held
-  repair_design -slew_margin $recover_slew_margin
+  set swapped {}
+  foreach step $recovery_steps {
+    set batch {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_SL $master] || [dict exists $held [$inst getName]] || [$inst getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set slower [string range $master 0 end-2]L
+      if {[[ord::get_db] findMaster $slower] ne "NULL" && [output_slack $inst] > $step} {
+        lappend batch [list $inst $master $slower]
+      }
+    }
+    foreach entry $batch {
+      lassign $entry inst master slower
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$slower] 0]
+    }
+    lappend swapped {*}$batch
+    set kept {}
+    set restored 0
+    foreach entry $swapped {
+      lassign $entry inst master slower
+      if {[output_slack $inst] < $recovery_margin} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+        incr restored
+      } else {
+        lappend kept $entry
+      }
+    }
+    set swapped $kept
+    puts "threshold recovery above $step ps: [llength $batch] cells to LVT, $restored back, [llength $swapped] in all"
+  }
+  repair_design -slew_margin $recovery_slew_margin
 
   set repair_hold_margin $hold_margin
   if {[info exists ::env(HOLD_HOOK)]} {
@@ -93,7 +124,7 @@ if {$recover_power} {
   } else {
     repair_timing -hold -hold_margin $repair_hold_margin
   }
-  repair_shift_mode $hold_margin
+  repair_shift_mode $shift_hold_margin
 }
 
 # a speed grade may give a buffer again to an input port that repair left on logic

@@ -71,17 +71,21 @@ set memory_clock_repeater 25
 set clock_wire_layer M5
 set clock_slew 60
 set clock_skew 30
+# the tree builder may weigh the data paths in its clustering
+set clock_tree_timing 1
 
 # repair
 set setup_margin 0
 set hold_margin 6
+set shift_hold_margin 6
 set hold_prefix hold_
-# percent of the paths with slack whose cells go to slower flavours and sizes after setup repair at global
-# routing, keeping this setup margin in ps; 0 leaves them as repair left them
-set recover_power 0
-set recover_setup_margin 20
+# after the last setup repair at global routing, SLVT cells whose paths keep this setup margin (ps) at SS
+# go to LVT, taken in steps of falling slack; 0 leaves the flavours as repair left them
+set threshold_recovery 0
+set recovery_margin 20
+set recovery_steps {200 120 80 50 35}
 # slower cells can bring a net near its slew limit, which the routed wires then pass
-set recover_slew_margin 10
+set recovery_slew_margin 10
 
 # routing
 # M6 and M7 carry the memory buses over the encapsulation block and have no pins to reach,
