@@ -173,14 +173,8 @@ proc band_chains {flops count} {
 # so that only the steps between groups see the skew between two gated branches. The groups of a domain
 # are dealt out in sectors around the middle of its scan pins, and each chain runs out along one side
 # of its sector and back along the other, from its scan_in pin to its scan_out pin
-proc group_chains {flops count first cluster} {
-  set clusters {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set key [list [clock_gate [$inst findITerm CLK]] [expr {$x / $cluster}] [expr {$y / $cluster}]]
-    dict lappend clusters $key [list $x $y $inst]
-  }
-
+proc group_chains {flops count first cluster pull} {
+  set block [ord::get_db_block]
   set pins {}
   set sum_x 0
   set sum_y 0
@@ -194,6 +188,47 @@ proc group_chains {flops count first cluster} {
   }
   set anchor_x [expr {double($sum_x) / (2 * $count)}]
   set anchor_y [expr {double($sum_y) / (2 * $count)}]
+
+  # the register nearest each pin ends its chain, and is placed beside the pin on the core's west edge
+  set sizes [chain_sizes [llength $flops] $count]
+  set ends {}
+  if {$pull} {
+    set edge [expr {[[$block getCoreArea] xMin] + [$block getDefUnits]}]
+    set left {}
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      lappend left [list $x $y $inst]
+    }
+    for {set index $first} {$index < $first + $count} {incr index} {
+      foreach port {scan_in scan_out} {
+        set pin [dict get $pins $port $index]
+        set best 0
+        set shortest ""
+        set position 0
+        foreach entry $left {
+          set length [distance [lrange $entry 0 1] $pin]
+          if {$shortest eq "" || $length < $shortest} {
+            set shortest $length
+            set best $position
+          }
+          incr position
+        }
+        set inst [lindex $left $best 2]
+        set left [lreplace $left $best $best]
+        $inst setLocation $edge [lindex [dict get $pins $port $index] 1]
+        dict set ends $index $port $inst
+      }
+    }
+    set flops [lmap entry $left { lindex $entry 2 }]
+    set sizes [lmap size $sizes { expr {$size - 2} }]
+  }
+
+  set clusters {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set key [list [clock_gate [$inst findITerm CLK]] [expr {$x / $cluster}] [expr {$y / $cluster}]]
+    dict lappend clusters $key [list $x $y $inst]
+  }
 
   # each group part by the angle of its middle, seen from the pins
   set parts {}
@@ -213,7 +248,6 @@ proc group_chains {flops count first cluster} {
   # sectors of exact chain sizes; a part that crosses a boundary is split by angle
   set sectors {}
   set sector {}
-  set sizes [chain_sizes [llength $flops] $count]
   set room [lindex $sizes 0]
   while {[llength $parts]} {
     set parts [lassign $parts part]
@@ -277,6 +311,9 @@ proc group_chains {flops count first cluster} {
       lappend members {*}[lmap step $path { lindex $step 2 }]
       set from [lrange [lindex $path end] 0 1]
     }
+    if {$pull} {
+      set members [concat [list [dict get $ends $index scan_in]] $members [list [dict get $ends $index scan_out]]]
+    }
     lappend chains $members
     incr index
   }
@@ -288,7 +325,7 @@ set report {}
 foreach clock $clocks {
   set count [dict get $shares $clock]
   if {$scan_order eq "groups"} {
-    set chains [group_chains [dict get $domains $clock] $count $chain [expr {round($scan_cluster * [$block getDefUnits])}]]
+    set chains [group_chains [dict get $domains $clock] $count $chain [expr {round($scan_cluster * [$block getDefUnits])}] $scan_end_pull]
   } else {
     set chains [band_chains [dict get $domains $clock] $count]
   }

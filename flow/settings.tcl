@@ -56,6 +56,8 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # bands: horizontal bands by position; groups: clock-gate groups in squares of scan_cluster um
 set scan_order bands
 set scan_cluster 40
+# with groups, the register nearest each scan pin ends its chain and is placed beside the pin
+set scan_end_pull 0
 
 # clock tree
 # each memory is fed from the tree where the clock arrives this far ahead of the registers' mean
