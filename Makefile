@@ -384,9 +384,10 @@ worst-paths-fails:
 # sign-off power and cell area of a level by group of cells, from its sign-off run's power table.
 # The run must have signed off the level's final DEF as it is now
 POWER_RUN ?= build/signoff/$(LEVEL)
+POWER_DEF ?= $(BUILD)/final/$(DESIGN).def
 .PHONY: power-groups
 power-groups:
-	python3 scripts/power_groups.py --run $(POWER_RUN) --def $(BUILD)/final/$(DESIGN).def \
+	python3 scripts/power_groups.py --run $(POWER_RUN) --def $(POWER_DEF) \
 	  --limits signoff/$(LEVEL).limits.toml --settings flow/settings.tcl
 
 FORCE:
