@@ -28,6 +28,7 @@ category input_to_register {inputs} {ends}
 category register_to_output {registers} {outputs}
 category input_to_output {inputs} {outputs}
 category scan_input {} {scan}
+category scan_output {registers} {ports scan_out*}
 if {[info exists ::env(EXTRA_CATEGORIES)] && $::env(EXTRA_CATEGORIES) ne ""} {
   source $::env(EXTRA_CATEGORIES)
 }
