@@ -8,7 +8,8 @@ test or run that covers it. A bench run is named by its plusargs. Items H1 to
 H3 came later, from reading the constraints, run records and layout pictures
 of the signed-off layouts as the block's receiver would. Items G1 to G4 are
 the speed grade 1.2 GHz's, read from its limits, constraints and sign-off
-run before its release.
+run before its release, and items P1 to P5 are those of the plan for its
+power and area recovery, read before the recovery.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +226,66 @@ run before its release.
        recorded as failing, with the README saying that the grade is not
        signed off.
      - Run ``release-1.1`` (``runs/release-1.1.rst``)
+   * - P1
+     - Chains joined by falling clock arrival end at their earliest group,
+       possibly about 500 um from the scan pins on the west leg, while
+       ``scan_out`` is timed in functional mode against the 413 ps output
+       budget; the released ``scan_out[11]`` missed setup by 47 ps once
+       without its port buffer.
+     - Serious
+     - Every chain starts and ends within about 50 um of its pins. The
+       register nearest each scan pin is placed beside it and ends the chain,
+       since the nearest register of ``clk`` lay 97 to 192 um from the pins.
+     - Run ``1g2-recovered``: every end within 9.0 um of its pin (own chain
+       check); worst ``scan_out`` setup in functional mode at SS +78.1 ps
+       (+77.2 ps in release 1.1) and worst scan input setup +149.6 ps (from
+       ``scan_in[11]``; +113.8 ps), ``runs/worst-paths.rst``
+   * - P2
+     - Running the released stitch step again after the tree removes the
+       ``scan_out`` port buffers, leaves the old ``scan_in`` buffer driving
+       nothing and leaves hold buffers of moved SI pins toggling on
+       functional Q nets.
+     - Serious
+     - A re-stitch after the tree would rewire only SI pins and the port
+       buffers' inputs, inside the tree stage before any hold repair, and
+       remove every cell left without a load. The group order needed no
+       arrivals, so the chains are stitched once, before placement, and no
+       re-stitch runs.
+     - Run ``1g2-recovered``: port buffers pass (electrical check), the
+       structure check passes; hold buffers by the kind of end they serve
+       (715 scan inputs, 759 memory pins, 652 crossings, 388 others) in
+       ``runs/worst-paths.rst``
+   * - P3
+     - Functional mode holds ``scan_en`` at 0, so a swap to a slower flavour
+       judged there could push its tree past 100 ps in shift mode, and a
+       slower clock buffer could push clock slew past 80 ps.
+     - Serious
+     - The swaps leave clock-path cells and the ``scan_en`` tree alone, and
+       slew, hold at both corners and shift mode with the case analysis
+       lifted are repaired after them.
+     - Run ``1g2-recovered``: transition and ``scan_en`` timing pass in
+       shift mode (setup at SS +3,913 ps, hold at FF +9.2 ps); clock slew
+       69.0 ps at SS (own check, 77.4 ps in release 1.1)
+   * - P4
+     - A leaf of ``clk`` moved 16 ps against ``aclk`` fails the ``aclk`` to
+       ``clk`` hold path, which had +15.3 ps at FF with 30 ps uncertainty;
+       the input hold (+3.6 ps) and the chain order rest on the same
+       arrivals.
+     - Serious
+     - The tree changes only in its own stage, before hold repair, and the
+       crossing and input hold are read on the result.
+     - Runs ``1g2-recovered`` and ``worst-paths``: worst crossing hold at FF
+       +25.1 ps (``aclk`` to ``clk``) and +40.5 ps (``clk`` to ``aclk``),
+       input hold at FF +16.0 ps, ``runs/worst-paths.rst``
+   * - P5
+     - The cell-mix check held SLVT to 35% and hold buffers to 10% as
+       constants from the shared settings, and the chain check judged no
+       length, so the released 5.3% and 20.6% passed; putting the recovery's
+       figures into the shared check would fail A0 and B0.
+     - Serious
+     - The own checks read the grade's targets from its settings only (hold
+       buffers at most 2,989 and 248 um2, SLVT at most 20.6%, chains within
+       1% and at most 887 flops, ends within 50 um), each with a bad case.
+     - ``make own-checks GRADE=1g2`` on the layout of ``1g2-recovered``;
+       ``make own-checks-fail`` (six bad cases made from the grade's final
+       layout), ``doc/layout_checks.rst``

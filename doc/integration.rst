@@ -197,21 +197,25 @@ sign-off's (796 on ``clk`` and 214 on ``aclk``), a register whose clock
 arrives within 1.7 ps of the sign-off's at SS.
 
 The speed grade's views were compared in the same way (``make
-compare-views-resolver_1g2`` on its layout of ``9ff62fc``, judged by its
-whole run ``1g2-whole``; ``build/compare-views/resolver_1g2.txt``). The
-sessions gave the sign-off's worst slacks at SS (setup +12.1 ps and hold
-+16.5 ps in functional mode, +3,913.1 and +16.5 ps in shift mode). Against
-the flat timing without derates on its own SPEF, its clock-to-output,
-port-to-port and clock tree arcs lie within 3.6 ps. Against the sign-off's
-derated timing its input hold times are 3.3 to 6.0 ps shorter, and its
-input setup times 0.4 ps shorter to 7.6 ps longer, so the chip's margins at
-the grade's inputs must cover 6.0 ps of hold and 0.4 ps of setup besides its
-own. Its SPEF holds all 67,903 signal nets of two pins or more and the
-netlist's 65,416 instances, with 6.6% more capacitance than the sign-off's
-in total and 14.6% at the median net. Its constraints views hold the same
-values as the grade's constraints and the sign-off's, with other reference
-registers for the port delays (796 on ``clk``, 214 on ``aclk``) whose clock
-arrives within 2.5 ps of the sign-off's.
+compare-views-resolver_1g2``; ``build/compare-views/resolver_1g2.txt``). On
+release 1.2's layout of ``be9cdf4``, judged by its whole run
+``1g2-recovered`` (run ``compare-views-1g2r``), the sessions gave the
+sign-off's worst slacks at SS (setup +12.1 ps and hold +33.4 ps in
+functional mode, +3,913.1 and +33.4 ps in shift mode). Against the flat
+timing without derates on its own SPEF, its clock-to-output, port-to-port
+and clock tree arcs lie within 1.1 ps. Against the sign-off's derated timing
+its input setup times are 2.1 to 17.5 ps longer, and its input hold times
+1.1 to 18.7 ps shorter, the most for ``rst_n`` against ``aclk`` (8.8 ps for
+``rst_n`` against ``clk``, 8.1 ps for ``req_data``), so the chip's margins at
+the grade's inputs must cover 18.7 ps of hold besides its own. Its SPEF holds
+all 64,597 signal nets of two pins or more and the netlist's 62,132
+instances, with 6.7% more capacitance than the sign-off's in total and 14.5%
+at the median net. Its constraints views hold the same values as the
+grade's constraints and the sign-off's, with other reference registers for
+the port delays (796 on ``clk``, 214 on ``aclk``) whose clock arrives within
+0.8 ps of the sign-off's. Release 1.1's layout of ``9ff62fc`` had given
+hold times up to 6.0 ps and one setup time 0.4 ps shorter than the
+sign-off's (run ``compare-views-1g2``).
 
 Memories' typical timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +290,12 @@ at 833 ps and ``aclk`` at 1,666 ps. Its ports, pin places, outline, memories
 and supply straps are those of A0 and B0, so its LEF abstract has the same
 pins and the same L, and a chip floorplan built for the steppings takes it
 unchanged. Its cells, wires and clock tree are its own, so its views are its
-own too: it is not a change of A0 and has no B0.
+own too: it is not a change of A0 and has no B0. Release 1.2 replaces release
+1.1's layout of the grade with one recovered for power and area, with the
+same ports, pins, L and port budgets. Its LEF is byte for byte release
+1.1's, while its Liberty, SPEF and constraints views are new. Its scan
+chains keep their count and lengths, but their order differs, so test
+patterns made for release 1.1's grade do not apply to it.
 
 Port timing at 1.2 GHz: inputs on ``clk`` arrive at most 321 ps after the
 clock at the block's registers (mean arrival), outputs on ``clk`` leave at
@@ -339,6 +348,33 @@ byte. The results lie in these places:
      - ``build/checks/``
      - ``build/checks_b0/``
      - ``build/checks_1g2/``
+
+Each release builds its own speed grade layout, while A0 and B0 are the same
+in all three. A checkout of the release commit gives these final DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - A0
+     - B0
+     - Speed grade 1.2 GHz
+   * - 1.0
+     - ``25e398d``
+     - ``5b0f2682``
+     - ``d54c9786``
+     - none
+   * - 1.1
+     - ``c2e174c``
+     - ``5b0f2682``
+     - ``d54c9786``
+     - ``78b9757d``, as laid out first
+   * - 1.2
+     - the commit named in ``runs/release-1.2.rst``
+     - ``5b0f2682``
+     - ``d54c9786``
+     - ``53bd950d``, recovered for power and area
 
 The B0 change is ``flow/eco_b0.tcl``, run by ``make eco``, and ``make
 check-eco`` prints its counts against A0. ``signoff run

@@ -639,6 +639,73 @@ bench's workload, which gives the activity for the power check, runs at
 laid out from the synthesized netlist by the same flow and stages, with the
 grade's settings where it needs them.
 
+Power and area recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 ships the grade's layout recovered for power and area. The RTL,
+the outline, pins, memories, power grid, the 12 chains and the workload are
+those of release 1.1, and A0 and B0 are not changed. Four changes are made
+under the grade's settings only:
+
+- Scan order. Each chain takes the registers of one clock gate, or the
+  ungated registers of one clock, in squares of 40 um before it steps to the
+  next group, so that only the steps between groups see the skew between two
+  gated branches. The groups of a clock are dealt out to its chains in
+  sectors around the middle of its scan pins, at the same chain lengths as
+  before.
+- Chain ends. The scan pins lie on the west leg of the L, and the nearest
+  register of the ``clk`` domain lay 97 to 192 um from the pins of each
+  ``clk`` chain. The register nearest each scan pin is therefore taken out of
+  its group, placed beside the pin on the core's west edge and made the
+  chain's first or last flop, so that ``scan_in`` and ``scan_out``, which are
+  timed in functional mode against their port budgets, drive and see short
+  wires.
+- Clock tree. The tree is built without weighing the data paths, which cost
+  642 buffers and 0.66 mW on the grouped chains. A memory feed further than
+  20 um from its memory gets a repeater, and shift mode is repaired to a
+  12 ps hold margin.
+- Threshold recovery. After the last setup repair, SLVT cells whose paths
+  keep 20 ps of setup slack at SS go to LVT, clock-path cells and the
+  ``scan_en`` tree excepted. Slew, hold at both corners and shift mode are
+  repaired afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Target of release 1.2
+   * - Hold buffers
+     - 5,978 cells, 496.6 um2
+     - at most 2,989 cells and 248 um2, half of release 1.1
+   * - Cell area (sign-off's ``cell_area_um2``)
+     - 9,369 um2
+     - at most 9,100 um2
+   * - Standard-cell power at SS on the workload
+     - 16.23 mW
+     - at most 15.4 mW, 5% lower
+   * - SLVT share of the cells
+     - 20.6%
+     - at most 20.6%
+   * - Scan chains
+     - 12; 11 of 887 flops on ``clk``, 856 on ``aclk``
+     - 12, the chains of one clock within 1% of each other, none longer
+       than 887 flops, each end within about 50 um of its scan pin
+
+Everything else stays as in release 1.1: the locked limits, setup in both
+modes (``rst_n`` to ``req_ready`` included), hold at SS, TT and FF, 100 ps
+transition, 80 ps clock slew, a buffer on every port and the static drop.
+The standard-cell power is sign-off's ``power_mw`` less the memories'
+Liberty power and the limits' memory figures, which the recovery cannot
+change (the memory models charge the clock pin in every cycle). The planned
+size stays about 58,000 placed cells (57,706 placed after recovery).
+
+None of the three layouts carries spare cells, so no later change to them
+can be made in metal only. A metal-only change would need spare gates and
+flops placed after global placement, with their inputs tied, held out of
+repair and spread over the core, and room for the repair that a change
+brings along.
+
 Limits
 ------
 

@@ -15,11 +15,14 @@ Method
 writes for every leaf instance (``power/instances.tsv``, internal, switching
 and leakage power at SS with the workload's activity), the run's
 ``report.json``, the final DEF, the kit's cell LEFs and the ``[power]``
-figures of the limits. ``make power-groups GRADE=1g2`` runs it on the grade
-(``build/signoff/resolver_1g2`` links to ``g3-whole``)::
+figures of the limits. ``make power-groups GRADE=1g2`` runs it on the grade's
+last whole run and final DEF. For this record it ran on ``1g2-whole`` with
+the final DEF that release 1.1's commit builds (SHA-256 ``78b9757d``)::
 
-   python3 scripts/power_groups.py --run build/signoff/resolver_1g2 --def build/resolver_1g2/final/resolver.def \
-     --limits signoff/resolver_1g2.limits.toml --settings flow/settings.tcl
+   make power-groups GRADE=1g2 POWER_RUN=build/signoff/g3-whole POWER_DEF=RELEASED/final/resolver.def
+
+``RELEASED`` stands for the grade's build folder (``build/resolver_1g2``) of
+a checkout of ``c2e174c``.
 
 It ran in 7 s and ended with ``power groups: PASS``. Every table below is
 one block of that output, with the figures rounded.
@@ -70,8 +73,8 @@ and the memories are left out, and tie cells are counted. The groups give
 A copy of the run folder whose ``instances.tsv`` lacks the row of
 ``hold_437`` was turned down (exit 1)::
 
-   $ python3 scripts/power_groups.py --run /var/cache/rivoli-build/power-helper/bad-row \
-       --def build/resolver_1g2/final/resolver.def --limits signoff/resolver_1g2.limits.toml --settings flow/settings.tcl
+   $ python3 scripts/power_groups.py --run build/power-helper/bad-row \
+       --def RELEASED/final/resolver.def --limits signoff/resolver_1g2.limits.toml --settings flow/settings.tcl
    FAIL hold_437: in the DEF and not in instances.tsv
    power groups: FAIL, 1 problem
 
@@ -453,5 +456,5 @@ Not covered
 The power is sign-off's own, at SS only, with the activity of a simulation
 without cell delays, so glitch power is left out (the run's note). No
 timer was run again for this record. The added memory figures have no kind
-of power and appear in the totals only. None of the changes suggested here
-was tried.
+of power and appear in the totals only. The recovery that followed, with
+the same tables for the recovered layout, is in ``1g2-recovery.rst``.

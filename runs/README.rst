@@ -7,6 +7,13 @@ Hold, overflow and DRC count are given once a run reaches the step that
 produces them. Area is the placed design area, macros included (44,090 um2 of
 it).
 
+Each sign-off run writes its reports to ``build/signoff/`` under the run's
+name (``--out``). Two runs of release 1.1 did not: ``1g2-restore`` wrote to
+``build/signoff/g3-timing`` and ``1g2-whole`` to ``build/signoff/g3-whole``,
+the folders of the third layout tried for the grade. The whole run of a level
+that the own checks and worst-path sessions read is linked as
+``build/signoff/LEVEL``.
+
 .. list-table::
    :header-rows: 1
 
@@ -369,3 +376,153 @@ it).
      - 0 in each draw (none beyond a stock block's)
      - not read
      - drc-draws.rst
+   * - ``1g2-groups``
+     - ``90abdfd`` with ``recover_power 0`` (build folder ``g4``)
+     - routed; sign-off slack, electrical, clocks and power pass
+     - +12.0
+     - 0
+     - +9.1 (FF, 10 ps)
+     - 0
+     - 0 (router)
+     - 53,097
+     - 1g2-recovery.rst
+   * - ``1g2-vt``
+     - the same, the layout tool's recovery at 20 ps after the shift repair
+     - routed; electrical fails (one pin at 106.1 ps)
+     - +12.0
+     - 0
+     - +9.1 (FF, 10 ps)
+     - 0
+     - 0 (router)
+     - 53,097
+     - 1g2-recovery.rst
+   * - ``1g2-tree``
+     - the same with the tree built without the data paths (``g6``)
+     - routed; electrical fails (memory clock feeds), shift hold -2.1 ps
+     - +12.0
+     - 0
+     - -2.1 (FF, shift)
+     - 0
+     - 0 (router)
+     - 53,097
+     - 1g2-recovery.rst
+   * - ``1g2-ends``
+     - chain ends placed beside their pins (``g8``), flow reports only
+     - routed; 3,120 hold buffers, 9,133 um2 of cells
+     - +10.4 (placement)
+     - 0 (placement)
+     - not read
+     - 0
+     - 0 (router)
+     - 53,156
+     - 1g2-recovery.rst
+   * - ``1g2-recover``
+     - ``90abdfd`` with a 20 ps margin (``g10``)
+     - routed; sign-off slack, electrical, clocks and power pass, no cell
+       recovered
+     - +12.0
+     - 0
+     - +9.1 (FF, 10 ps)
+     - 0
+     - 0 (router)
+     - 53,097
+     - 1g2-recovery.rst
+   * - ``1g2-margin5`` and ``1g2-margin5-whole``
+     - ``90abdfd`` (``g11``, final DEF SHA-256 ``ed16a2f7``)
+     - routed; whole sign-off: SIGNOFF PASS (28 checks), standard-cell power
+       15.43 mW
+     - +12.0
+     - 0
+     - +9.5 (FF, 10 ps)
+     - 0
+     - 0
+     - 53,097
+     - 1g2-recovery.rst
+   * - ``1g2-tree-reach``
+     - tree without the data paths, memory feeds and shift hold margin of
+       ``6417023``, the layout tool's recovery (``x3``)
+     - routed; sign-off slack, electrical, clocks and power pass, no cell
+       recovered
+     - +12.1
+     - 0
+     - +3.7 (FF, 10 ps)
+     - 0
+     - 0 (router)
+     - 53,097
+     - 1g2-recovery.rst
+   * - ``1g2-swap`` and ``1g2-swap-whole``
+     - ``6417023`` (``g13``, final DEF SHA-256 ``8e45bf2c``)
+     - routed; whole sign-off: SIGNOFF PASS (28 checks); chain ends 81 to
+       383 um from their pins
+     - +12.1
+     - 0
+     - +5.2 (FF, 10 ps)
+     - 0
+     - 0
+     - 53,097
+     - 1g2-recovery.rst
+   * - ``1g2-ends-swap``
+     - ``6417023`` with a scratch stitch script that places each chain's own
+       ends beside its pins (``g14``)
+     - routed; setup fails by 1.4 ps
+     - -1.4
+     - -1.4
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - 1g2-recovery.rst
+   * - ``1g2-ends-near``
+     - ``be9cdf4`` (``g15``, final DEF SHA-256 ``53bd950d``)
+     - routed; sign-off slack, electrical, clocks and power pass
+     - +12.1
+     - 0
+     - +9.2 (FF, 10 ps)
+     - 0
+     - 0 (router)
+     - 53,124
+     - 1g2-recovery.rst
+   * - ``1g2-recovered``
+     - ``be9cdf4``
+     - whole sign-off with ``--record``: SIGNOFF PASS (28 checks)
+     - +12.1
+     - 0
+     - +33.4, +20.9, +9.2 (SS, TT, FF)
+     - 0
+     - 0
+     - 53,124
+     - 1g2-recovery.rst, excerpt ``1g2-recovered.txt``
+   * - ``worst-paths`` (release 1.2)
+     - layouts of ``96f54a4`` (A0, B0) and ``be9cdf4`` (speed grade), with the
+       extractions of ``closure-a0``, ``closure-b0`` and ``1g2-recovered``
+     - worst path of each kind, the new kind ``scan_output`` included; hold
+       buffers by kind of end
+     - +20.5 (A0, B0), +12.1 (speed grade)
+     - not read
+     - +4.8 (A0), +0.7 (B0), +9.2 (speed grade), FF
+     - not read
+     - not read
+     - 52,895 (A0), 52,899 (B0), 53,124 (speed grade)
+     - worst-paths.rst, section Speed grade 1.2 GHz
+   * - ``compare-views-1g2r``
+     - views and layout of ``be9cdf4``
+     - each view of the speed grade against its layout and ``1g2-recovered``
+     - +12.1
+     - not read
+     - +33.4, SS
+     - not read
+     - not read
+     - 53,124
+     - integration notes, section Comparison of the views; excerpt
+       ``compare-views-1g2r.txt``
+   * - ``own-checks-1g2r``
+     - layout and scripts of ``be9cdf4``
+     - own checks of the recovered grade at its targets: all pass; every bad
+       case of ``make own-checks-fail`` turned down
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 53,124
+     - 1g2-recovery.rst, excerpt ``own-checks-1g2r.txt``

@@ -331,16 +331,90 @@ the repair add it. The suggested changes were not tried.
 Speed grade 1.2 GHz
 -------------------
 
-``make worst-paths`` now runs the same sessions on the speed grade's final
-DEF (SHA-256 ``78b9757d``) with the extraction and constraints of its whole
-run ``1g2-whole`` (folder ``build/signoff/g3-whole``), beside A0 and B0 as
-above (``PATHS_A0_RUN=build/signoff/closure-a0
+``make worst-paths`` runs the same sessions on the speed grade's final DEF
+with the extraction and constraints of its last whole run, beside A0 and B0
+(``PATHS_A0_RUN=build/signoff/closure-a0
 PATHS_B0_RUN=build/signoff/closure-b0``, two sessions at a time at two
-threads each; exit 0, 156 paths from three layouts). A0's and B0's rows came
-out as in the tables above. The grade's figures, slack in ps (cells on the
-data path, wire share):
+threads each). Release 1.2's layout (final DEF SHA-256 ``53bd950d``, run
+``1g2-recovered``) gave exit 0 with 168 paths from three layouts, A0's and
+B0's rows as in the tables above. The kind ``scan_output`` (registers to
+``scan_out``) was added for this run, with +107.8 ps of setup at SS in A0
+and +109.4 ps in B0. The grade's figures, slack in ps (cells on the data
+path, wire share):
 
-.. list-table:: Speed grade 1.2 GHz, func mode
+.. list-table:: Speed grade 1.2 GHz, release 1.2, func mode
+   :header-rows: 1
+
+   * - Kind
+     - Setup at SS (833 ps)
+     - Hold at FF (10 ps; 30 ps between the clocks)
+   * - ``walker_to_bank``
+     - +35.3 (20, 3.7%)
+     - +33.6 (4, 3.4%)
+   * - ``bank_to_walker``
+     - +84.3 (15, 2.8%)
+     - +31.3 (3, 3.1%)
+   * - ``session_gather``
+     - +168.8 (15, 9.0%)
+     - +35.6 (3, 0.6%)
+   * - ``collector_to_rewrite``
+     - +378.4 (8, 1.8%)
+     - +16.9 (2, 0.5%)
+   * - ``result_bus``
+     - +63.1 (7, 7.7%)
+     - +19.0 (3, 3.9%)
+   * - ``clk_to_aclk``
+     - +230.1 (10, 1.4%)
+     - +40.5 (5, 4.7%)
+   * - ``aclk_to_clk``
+     - +32.4 (18, 2.5%)
+     - +25.1 (5, 7.0%)
+   * - ``memory_inputs``
+     - +51.2 (14, 3.1%)
+     - +9.2 (2, 1.2%)
+   * - ``memory_outputs``
+     - +233.8 (8, 4.6%)
+     - +140.5 (3, 0.4%)
+   * - ``input_to_register``
+     - +54.6 (23, 7.6%)
+     - +16.0 (5, 15.2%)
+   * - ``register_to_output``
+     - +63.1 (7, 7.7%)
+     - +51.0 (4, 1.2%)
+   * - ``input_to_output``
+     - +12.1 (3, 1.7%)
+     - +17.9 (3, 2.9%)
+   * - ``scan_input``
+     - +149.6 (7, 0.2%)
+     - +10.0 (1, 0.3%)
+   * - ``scan_output``
+     - +78.1 (8, 0.3%)
+     - +51.1 (3, 1.1%)
+
+The grade's setup figure is still the port path ``rst_n`` to ``req_ready``
+(+12.1 ps of the 69 ps that the budgets leave it). Inside the block the
+tightest setup paths are the crossing from ``aclk`` to ``clk``
+(+32.4 ps, ``u_update.u_command_queue.g_entry[0].word[128]`` to
+``u_walk_cluster.g_bank[3].u_bank.port_data[60]``, with 50 ps of setup
+uncertainty between the clocks) and the walker and bank loop (+35.3 ps),
+since the threshold recovery gave the other paths' slack back down to about
+20 ps in the flow's estimate. The worst crossing hold at FF is +25.1 ps from
+``aclk`` to ``clk`` and +40.5 ps from ``clk`` to ``aclk``, and the worst
+input hold +16.0 ps (``req_data[9]`` to ``u_ingress.skid_data_q[9]``). The
+grade's worst hold at FF is a session memory's chip enable, +9.2 ps, which
+rests on the memory's typical view. Shift-mode setup is above +3,900 ps for
+every kind, and shift-mode hold at FF gave the same figures as functional
+mode except ``input_to_register`` (+15.4 ps).
+
+The grade's 2,514 hold buffers (205.3 um2, 2.3% of the cell area) serve 715
+scan inputs, 759 memory pins, 652 crossings and 388 other ends; 121 of them
+serve ends of more than one kind. 519 scan inputs are padded, 327 of them
+launched from behind another clock gate and 180 behind the same one.
+
+Release 1.1's layout (final DEF SHA-256 ``78b9757d``, run ``1g2-whole``)
+gave these figures, before the recovery:
+
+.. list-table:: Speed grade 1.2 GHz, release 1.1, func mode
    :header-rows: 1
 
    * - Kind
@@ -386,12 +460,17 @@ data path, wire share):
      - +113.8 (8, 2.1%)
      - +5.7 (2, 0.3%)
 
-The walker and bank loop is not the grade's tightest path: setup repair at
+A session of the kind ``scan_output`` alone on that layout, with the
+extraction of ``1g2-whole``, gave +77.2 ps of setup at SS (11 cells, 17.7%
+wire, ``u_update.u_command_queue.g_entry[0].word[129]`` to
+``scan_out[11]``).
+
+In release 1.1 the walker and bank loop was not the grade's tightest path: setup repair at
 833 ps took ``walker_to_bank`` to +138.7 ps, where A0's layout would have
-kept +8.7 ps at the shorter period (+84.7 ps less 76 ps). The tightest paths inside the block are now
+kept +8.7 ps at the shorter period (+84.7 ps less 76 ps). The tightest paths inside the block were
 the result bus into ``res_data`` (+21.2 ps, ``u_result_fifo.output_q[314]``
 to ``res_data[314]``, with the 413 ps output budget), and the grade's figure
-is the port path ``rst_n`` to ``req_ready`` (+12.1 ps of the 69 ps that the
+was the port path ``rst_n`` to ``req_ready`` (+12.1 ps of the 69 ps that the
 budgets leave it). The worst crossing hold at FF is +15.3 ps from ``aclk`` to
 ``clk`` (``u_update.u_command_queue.g_entry[0].word[131]`` to
 ``u_rewrite.port_addr_q[2]``) and +38.2 ps from ``clk`` to ``aclk``, both
