@@ -10,8 +10,8 @@ power by group and kind is in ``1g2-power.rst``: the clock network took
 1.24 mW was leakage, 86% of it in SLVT cells. The layout was recovered under
 the grade's settings only (``flow/grade_1g2.tcl``). A0 and B0 rebuild byte
 for byte with the changed shared scripts (final DEF SHA-256 ``5b0f2682`` and
-``d54c9786``, made again after each change of a shared script, last at
-``6417023``).
+``d54c9786``, made again after each change of a shared script, last with
+the scripts of ``be9cdf4``).
 
 Changes
 -------
