@@ -171,19 +171,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# shift mode times scan_en from its port, so its tree gets slew and hold repair there;
-# the other paths were repaired in functional mode, so only ends that miss are taken
-read_sdc $::env(SHIFT_SDC)
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-set repair_hold_margin $hold_margin
-if {[info exists ::env(HOLD_HOOK)]} {
-  source $::env(HOLD_HOOK)
-} else {
-  repair_timing -hold -hold_margin $repair_hold_margin
-}
-read_sdc $::env(SDC)
+repair_shift_mode placement $hold_margin
 
 detailed_placement
 check_placement -verbose

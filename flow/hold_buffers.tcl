@@ -16,3 +16,24 @@ proc name_hold_buffers {prefix} {
   }
   return $count
 }
+
+# hold repair of the ends that miss the margin, by the layout tool's hook where there is one
+proc repair_missed_hold {margin} {
+  set repair_hold_margin $margin
+  if {[info exists ::env(HOLD_HOOK)]} {
+    source $::env(HOLD_HOOK)
+  } else {
+    repair_timing -hold -hold_margin $repair_hold_margin
+  }
+}
+
+# shift mode times scan_en from its port, so its tree gets slew and hold repair there;
+# the other paths were repaired in functional mode, so only ends that miss are taken
+proc repair_shift_mode {parasitics margin} {
+  read_sdc $::env(SHIFT_SDC)
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -$parasitics
+  repair_design
+  repair_missed_hold $margin
+  read_sdc $::env(SDC)
+}

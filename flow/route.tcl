@@ -31,22 +31,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# shift mode times scan_en from its port, so its tree gets slew and hold repair there;
-# the other paths were repaired in functional mode, so only ends that miss are taken
-proc repair_shift_mode {hold_margin} {
-  read_sdc $::env(SHIFT_SDC)
-  unset_case_analysis [get_ports scan_en]
-  estimate_parasitics -global_routing
-  repair_design
-  set repair_hold_margin $hold_margin
-  if {[info exists ::env(HOLD_HOOK)]} {
-    source $::env(HOLD_HOOK)
-  } else {
-    repair_timing -hold -hold_margin $repair_hold_margin
-  }
-  read_sdc $::env(SDC)
-}
-repair_shift_mode $shift_hold_margin
+repair_shift_mode global_routing $shift_hold_margin
 
 # a speed grade may give spare setup slack back for leakage: SLVT cells go to LVT in steps, from the
 # most slack down, and a cell whose path then keeps less than the margin at SS goes back. Clock-path cells
@@ -117,14 +102,8 @@ if {$threshold_recovery} {
     puts "threshold recovery above $step ps: [llength $batch] cells to LVT, $restored back, [llength $swapped] in all"
   }
   repair_design -slew_margin $recovery_slew_margin
-
-  set repair_hold_margin $hold_margin
-  if {[info exists ::env(HOLD_HOOK)]} {
-    source $::env(HOLD_HOOK)
-  } else {
-    repair_timing -hold -hold_margin $repair_hold_margin
-  }
-  repair_shift_mode $shift_hold_margin
+  repair_missed_hold $hold_margin
+  repair_shift_mode global_routing $shift_hold_margin
 }
 
 # a speed grade may give a buffer again to an input port that repair left on logic
