@@ -117,27 +117,48 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# the place in a list of {x y register} of the register nearest a point
+proc nearest {entries from} {
+  set best 0
+  set shortest ""
+  set index 0
+  foreach entry $entries {
+    set length [distance [lrange $entry 0 1] $from]
+    if {$shortest eq "" || $length < $shortest} {
+      set shortest $length
+      set best $index
+    }
+    incr index
+  }
+  return $best
+}
+
 # registers in nearest-neighbour order from a point
 proc walk {entries from} {
   set order {}
   while {[llength $entries]} {
-    set best 0
-    set shortest ""
-    set index 0
-    foreach entry $entries {
-      set length [distance [lrange $entry 0 1] $from]
-      if {$shortest eq "" || $length < $shortest} {
-        set shortest $length
-        set best $index
-      }
-      incr index
-    }
+    set best [nearest $entries $from]
     set entry [lindex $entries $best]
     lappend order $entry
     set from [lrange $entry 0 1]
     set entries [lreplace $entries $best $best]
   }
   return $order
+}
+
+# a register on the site at or after x in the row that holds y, turned as the row
+proc place_in_row {inst rows x y} {
+  foreach row $rows {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set step [$row getSpacing]
+      set site_x [expr {[$box xMin] + (($x - [$box xMin] + $step - 1) / $step) * $step}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $site_x [$box yMin]
+      return
+    }
+  }
+  error "no row holds [$inst getName] at $x $y"
 }
 
 # the chain sizes of one domain, differing by one at most
@@ -194,6 +215,7 @@ proc group_chains {flops count first cluster pull} {
   set ends {}
   if {$pull} {
     set edge [expr {[[$block getCoreArea] xMin] + [$block getDefUnits]}]
+    set rows [$block getRows]
     set left {}
     foreach inst $flops {
       lassign [$inst getLocation] x y
@@ -201,21 +223,10 @@ proc group_chains {flops count first cluster pull} {
     }
     for {set index $first} {$index < $first + $count} {incr index} {
       foreach port {scan_in scan_out} {
-        set pin [dict get $pins $port $index]
-        set best 0
-        set shortest ""
-        set position 0
-        foreach entry $left {
-          set length [distance [lrange $entry 0 1] $pin]
-          if {$shortest eq "" || $length < $shortest} {
-            set shortest $length
-            set best $position
-          }
-          incr position
-        }
+        set best [nearest $left [dict get $pins $port $index]]
         set inst [lindex $left $best 2]
         set left [lreplace $left $best $best]
-        $inst setLocation $edge [lindex [dict get $pins $port $index] 1]
+        place_in_row $inst $rows $edge [lindex [dict get $pins $port $index] 1]
         dict set ends $index $port $inst
       }
     }
