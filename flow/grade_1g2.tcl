@@ -18,6 +18,9 @@ set scan_end_pull 1
 # under 100 ps, and its scan_en branch into the AXI registers met hold by 2 ps less after routing than
 # before, so shift mode is repaired to a 12 ps hold margin
 set clock_tree_timing 0
+# built without the data paths, the aclk tree came out 19 to 39 ps ahead of clk at the registers (34 ps
+# behind it in release 1.1), and the crossings from aclk to clk needed up to 1,600 hold buffers
+set clock_balance {aclk clk}
 set memory_clock_reach 20
 set shift_hold_margin 12
 

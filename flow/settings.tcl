@@ -75,6 +75,9 @@ set clock_slew 60
 set clock_skew 30
 # the tree builder may weigh the data paths in its clustering
 set clock_tree_timing 1
+# a clock delayed at its port until it arrives no earlier than another, with at most so many buffers
+set clock_balance {}
+set clock_balance_buffers 3
 
 # repair
 set setup_margin 0
