@@ -8,9 +8,6 @@ set restore_port_buffers 1
 # a chain takes the registers of one clock gate before it steps to the next, since a step between two
 # gated branches needed hold buffers at 2,829 of the 2,975 padded scan inputs of the bands' order
 set scan_order groups
-# scan_in and scan_out are timed in functional mode against their port budgets, and the nearest register
-# of the clk domain lies 97 to 192 um from the scan pins, so each chain's ends are placed beside its pins
-set scan_end_pull 1
 
 # on the grouped chains the tree builder spent 642 more buffers on the data paths (1,455 against 813 on the
 # clk tree) for 0.66 mW more clock power, so the grade's tree is built without them. That tree reaches the
@@ -18,9 +15,6 @@ set scan_end_pull 1
 # under 100 ps, and its scan_en branch into the AXI registers met hold by 2 ps less after routing than
 # before, so shift mode is repaired to a 12 ps hold margin
 set clock_tree_timing 0
-# built without the data paths, the aclk tree came out 19 to 39 ps ahead of clk at the registers (34 ps
-# behind it in release 1.1), and the crossings from aclk to clk needed up to 1,600 hold buffers
-set clock_balance {aclk clk}
 set memory_clock_reach 20
 set shift_hold_margin 12
 

@@ -117,48 +117,27 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# the place in a list of {x y register} of the register nearest a point
-proc nearest {entries from} {
-  set best 0
-  set shortest ""
-  set index 0
-  foreach entry $entries {
-    set length [distance [lrange $entry 0 1] $from]
-    if {$shortest eq "" || $length < $shortest} {
-      set shortest $length
-      set best $index
-    }
-    incr index
-  }
-  return $best
-}
-
 # registers in nearest-neighbour order from a point
 proc walk {entries from} {
   set order {}
   while {[llength $entries]} {
-    set best [nearest $entries $from]
+    set best 0
+    set shortest ""
+    set index 0
+    foreach entry $entries {
+      set length [distance [lrange $entry 0 1] $from]
+      if {$shortest eq "" || $length < $shortest} {
+        set shortest $length
+        set best $index
+      }
+      incr index
+    }
     set entry [lindex $entries $best]
     lappend order $entry
     set from [lrange $entry 0 1]
     set entries [lreplace $entries $best $best]
   }
   return $order
-}
-
-# a register on the site at or after x in the row that holds y, turned as the row
-proc place_in_row {inst rows x y} {
-  foreach row $rows {
-    set box [$row getBBox]
-    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
-      set step [$row getSpacing]
-      set site_x [expr {[$box xMin] + (($x - [$box xMin] + $step - 1) / $step) * $step}]
-      $inst setOrient [$row getOrient]
-      $inst setLocation $site_x [$box yMin]
-      return
-    }
-  }
-  error "no row holds [$inst getName] at $x $y"
 }
 
 # the chain sizes of one domain, differing by one at most
@@ -194,8 +173,14 @@ proc band_chains {flops count} {
 # so that only the steps between groups see the skew between two gated branches. The groups of a domain
 # are dealt out in sectors around the middle of its scan pins, and each chain runs out along one side
 # of its sector and back along the other, from its scan_in pin to its scan_out pin
-proc group_chains {flops count first cluster pull} {
-  set block [ord::get_db_block]
+proc group_chains {flops count first cluster} {
+  set clusters {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set key [list [clock_gate [$inst findITerm CLK]] [expr {$x / $cluster}] [expr {$y / $cluster}]]
+    dict lappend clusters $key [list $x $y $inst]
+  }
+
   set pins {}
   set sum_x 0
   set sum_y 0
@@ -209,37 +194,6 @@ proc group_chains {flops count first cluster pull} {
   }
   set anchor_x [expr {double($sum_x) / (2 * $count)}]
   set anchor_y [expr {double($sum_y) / (2 * $count)}]
-
-  # the register nearest each pin ends its chain, and is placed beside the pin on the core's west edge
-  set sizes [chain_sizes [llength $flops] $count]
-  set ends {}
-  if {$pull} {
-    set edge [expr {[[$block getCoreArea] xMin] + [$block getDefUnits]}]
-    set rows [$block getRows]
-    set left {}
-    foreach inst $flops {
-      lassign [$inst getLocation] x y
-      lappend left [list $x $y $inst]
-    }
-    for {set index $first} {$index < $first + $count} {incr index} {
-      foreach port {scan_in scan_out} {
-        set best [nearest $left [dict get $pins $port $index]]
-        set inst [lindex $left $best 2]
-        set left [lreplace $left $best $best]
-        place_in_row $inst $rows $edge [lindex [dict get $pins $port $index] 1]
-        dict set ends $index $port $inst
-      }
-    }
-    set flops [lmap entry $left { lindex $entry 2 }]
-    set sizes [lmap size $sizes { expr {$size - 2} }]
-  }
-
-  set clusters {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set key [list [clock_gate [$inst findITerm CLK]] [expr {$x / $cluster}] [expr {$y / $cluster}]]
-    dict lappend clusters $key [list $x $y $inst]
-  }
 
   # each group part by the angle of its middle, seen from the pins
   set parts {}
@@ -259,6 +213,7 @@ proc group_chains {flops count first cluster pull} {
   # sectors of exact chain sizes; a part that crosses a boundary is split by angle
   set sectors {}
   set sector {}
+  set sizes [chain_sizes [llength $flops] $count]
   set room [lindex $sizes 0]
   while {[llength $parts]} {
     set parts [lassign $parts part]
@@ -322,9 +277,6 @@ proc group_chains {flops count first cluster pull} {
       lappend members {*}[lmap step $path { lindex $step 2 }]
       set from [lrange [lindex $path end] 0 1]
     }
-    if {$pull} {
-      set members [concat [list [dict get $ends $index scan_in]] $members [list [dict get $ends $index scan_out]]]
-    }
     lappend chains $members
     incr index
   }
@@ -336,7 +288,7 @@ set report {}
 foreach clock $clocks {
   set count [dict get $shares $clock]
   if {$scan_order eq "groups"} {
-    set chains [group_chains [dict get $domains $clock] $count $chain [expr {round($scan_cluster * [$block getDefUnits])}] $scan_end_pull]
+    set chains [group_chains [dict get $domains $clock] $count $chain [expr {round($scan_cluster * [$block getDefUnits])}]]
   } else {
     set chains [band_chains [dict get $domains $clock] $count]
   }

@@ -56,8 +56,6 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # bands: horizontal bands by position; groups: clock-gate groups in squares of scan_cluster um
 set scan_order bands
 set scan_cluster 40
-# with groups, the register nearest each scan pin ends its chain and is placed beside the pin
-set scan_end_pull 0
 
 # clock tree
 # each memory is fed from the tree where the clock arrives this far ahead of the registers' mean
@@ -75,9 +73,6 @@ set clock_slew 60
 set clock_skew 30
 # the tree builder may weigh the data paths in its clustering
 set clock_tree_timing 1
-# a clock delayed at its port until it arrives no earlier than another, with at most so many buffers
-set clock_balance {}
-set clock_balance_buffers 3
 
 # repair
 set setup_margin 0
