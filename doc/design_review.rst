@@ -233,13 +233,16 @@ power and area recovery, read before the recovery.
        budget; the released ``scan_out[11]`` missed setup by 47 ps once
        without its port buffer.
      - Serious
-     - Every chain starts and ends within about 50 um of its pins. The
-       register nearest each scan pin is placed beside it and ends the chain,
-       since the nearest register of ``clk`` lay 97 to 192 um from the pins.
-     - Run ``1g2-recovered``: every end within 9.0 um of its pin (own chain
-       check); worst ``scan_out`` setup in functional mode at SS +78.1 ps
-       (+77.2 ps in release 1.1) and worst scan input setup +149.6 ps (from
-       ``scan_in[11]``; +113.8 ps), ``runs/worst-paths.rst``
+     - Every chain starts and ends within about 50 um of its pins. Not met:
+       the nearest register of ``clk`` lies 97 to 192 um from the ``clk``
+       chains' pins, and the layouts with registers moved beside the pins
+       missed other targets (``runs/1g2-recovery.rst``, section Chain ends,
+       not met). The group order ends each chain at the group nearest its
+       pins, and the ``scan_out`` ports keep their port buffers.
+     - Run ``1g2-recovered``: chain ends 81 to 383 um from their pins (own
+       chain check, failing on this limit alone); worst ``scan_out`` setup in
+       functional mode at SS +94.4 ps (+77.2 ps in release 1.1) and worst
+       scan input setup +129.6 ps (+113.8 ps), ``runs/worst-paths.rst``
    * - P2
      - Running the released stitch step again after the tree removes the
        ``scan_out`` port buffers, leaves the old ``scan_in`` buffer driving
@@ -253,7 +256,7 @@ power and area recovery, read before the recovery.
        re-stitch runs.
      - Run ``1g2-recovered``: port buffers pass (electrical check), the
        structure check passes; hold buffers by the kind of end they serve
-       (715 scan inputs, 759 memory pins, 652 crossings, 388 others) in
+       (647 scan inputs, 418 memory pins, 352 crossings, 441 others) in
        ``runs/worst-paths.rst``
    * - P3
      - Functional mode holds ``scan_en`` at 0, so a swap to a slower flavour
@@ -264,8 +267,8 @@ power and area recovery, read before the recovery.
        slew, hold at both corners and shift mode with the case analysis
        lifted are repaired after them.
      - Run ``1g2-recovered``: transition and ``scan_en`` timing pass in
-       shift mode (setup at SS +3,913 ps, hold at FF +9.2 ps); clock slew
-       69.0 ps at SS (own check, 77.4 ps in release 1.1)
+       shift mode (setup at SS +3,913 ps, hold at FF +5.2 ps); clock slew
+       69.7 ps at SS (own check, 77.4 ps in release 1.1)
    * - P4
      - A leaf of ``clk`` moved 16 ps against ``aclk`` fails the ``aclk`` to
        ``clk`` hold path, which had +15.3 ps at FF with 30 ps uncertainty;
@@ -273,10 +276,13 @@ power and area recovery, read before the recovery.
        arrivals.
      - Serious
      - The tree changes only in its own stage, before hold repair, and the
-       crossing and input hold are read on the result.
+       crossing and input hold are read on the result. Where a layout's trees
+       put ``aclk`` 39 ps ahead of ``clk``, the crossings took 1,615 hold
+       buffers, and a balance of the two at the ``aclk`` port was tried
+       (``runs/1g2-recovery.rst``); the released layout needs none.
      - Runs ``1g2-recovered`` and ``worst-paths``: worst crossing hold at FF
-       +25.1 ps (``aclk`` to ``clk``) and +40.5 ps (``clk`` to ``aclk``),
-       input hold at FF +16.0 ps, ``runs/worst-paths.rst``
+       +27.8 ps (``aclk`` to ``clk``) and +32.6 ps (``clk`` to ``aclk``),
+       input hold at FF +5.2 ps, ``runs/worst-paths.rst``
    * - P5
      - The cell-mix check held SLVT to 35% and hold buffers to 10% as
        constants from the shared settings, and the chain check judged no

@@ -198,23 +198,22 @@ arrives within 1.7 ps of the sign-off's at SS.
 
 The speed grade's views were compared in the same way (``make
 compare-views-resolver_1g2``; ``build/compare-views/resolver_1g2.txt``). On
-release 1.2's layout of ``be9cdf4``, judged by its whole run
+release 1.2's layout of ``6417023``, judged by its whole run
 ``1g2-recovered`` (run ``compare-views-1g2r``), the sessions gave the
-sign-off's worst slacks at SS (setup +12.1 ps and hold +33.4 ps in
-functional mode, +3,913.1 and +33.4 ps in shift mode). Against the flat
+sign-off's worst slacks at SS (setup +12.1 ps and hold +28.3 ps in
+functional mode, +3,913.1 and +28.3 ps in shift mode). Against the flat
 timing without derates on its own SPEF, its clock-to-output, port-to-port
-and clock tree arcs lie within 1.1 ps. Against the sign-off's derated timing
-its input setup times are 2.1 to 17.5 ps longer, and its input hold times
-1.1 to 18.7 ps shorter, the most for ``rst_n`` against ``aclk`` (8.8 ps for
-``rst_n`` against ``clk``, 8.1 ps for ``req_data``), so the chip's margins at
-the grade's inputs must cover 18.7 ps of hold besides its own. Its SPEF holds
-all 64,597 signal nets of two pins or more and the netlist's 62,132
-instances, with 6.7% more capacitance than the sign-off's in total and 14.5%
-at the median net. Its constraints views hold the same values as the
-grade's constraints and the sign-off's, with other reference registers for
-the port delays (796 on ``clk``, 214 on ``aclk``) whose clock arrives within
-0.8 ps of the sign-off's. Release 1.1's layout of ``9ff62fc`` had given
-hold times up to 6.0 ps and one setup time 0.4 ps shorter than the
+and clock tree arcs lie within 2.3 ps. Against the sign-off's derated timing
+its input setup times are 0.9 to 8.2 ps longer, and its input hold times 4.1
+to 8.7 ps shorter, the most for ``rst_n`` against ``aclk``, so the chip's
+margins at the grade's inputs must cover 8.7 ps of hold besides its own. Its
+SPEF holds all 63,471 signal nets of two pins or more and the netlist's
+60,994 instances, with 6.7% more capacitance than the sign-off's in total
+and 14.6% at the median net. Its constraints views hold the same values as
+the grade's constraints and the sign-off's, with other reference registers
+for the port delays (796 on ``clk``, 214 on ``aclk``) whose clock arrives
+within 1.1 ps of the sign-off's. Release 1.1's layout of ``9ff62fc`` had
+given hold times up to 6.0 ps and one setup time 0.4 ps shorter than the
 sign-off's (run ``compare-views-1g2``).
 
 Memories' typical timing
@@ -374,7 +373,7 @@ in all three. A checkout of the release commit gives these final DEFs:
      - the commit named in ``runs/release-1.2.rst``
      - ``5b0f2682``
      - ``d54c9786``
-     - ``53bd950d``, recovered for power and area
+     - ``8e45bf2c``, recovered for power and area
 
 The B0 change is ``flow/eco_b0.tcl``, run by ``make eco``, and ``make
 check-eco`` prints its counts against A0. ``signoff run

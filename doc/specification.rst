@@ -644,7 +644,7 @@ Power and area recovery
 
 Release 1.2 ships the grade's layout recovered for power and area. The RTL,
 the outline, pins, memories, power grid, the 12 chains and the workload are
-those of release 1.1, and A0 and B0 are not changed. Four changes are made
+those of release 1.1, and A0 and B0 are not changed. Three changes are made
 under the grade's settings only:
 
 - Scan order. Each chain takes the registers of one clock gate, or the
@@ -653,13 +653,6 @@ under the grade's settings only:
   gated branches. The groups of a clock are dealt out to its chains in
   sectors around the middle of its scan pins, at the same chain lengths as
   before.
-- Chain ends. The scan pins lie on the west leg of the L, and the nearest
-  register of the ``clk`` domain lay 97 to 192 um from the pins of each
-  ``clk`` chain. The register nearest each scan pin is therefore taken out of
-  its group, placed beside the pin on the core's west edge and made the
-  chain's first or last flop, so that ``scan_in`` and ``scan_out``, which are
-  timed in functional mode against their port budgets, drive and see short
-  wires.
 - Clock tree. The tree is built without weighing the data paths, which cost
   642 buffers and 0.66 mW on the grouped chains. A memory feed further than
   20 um from its memory gets a repeater, and shift mode is repaired to a
@@ -698,7 +691,14 @@ transition, 80 ps clock slew, a buffer on every port and the static drop.
 The standard-cell power is sign-off's ``power_mw`` less the memories'
 Liberty power and the limits' memory figures, which the recovery cannot
 change (the memory models charge the clock pin in every cycle). The planned
-size stays about 58,000 placed cells (57,706 placed after recovery).
+size stays about 58,000 placed cells (57,543 placed after recovery).
+
+The scan pins lie on the west leg of the L, and the nearest register of the
+``clk`` domain lies 97 to 192 um from the pins of each ``clk`` chain, so no
+order of the registers brings the ends of those chains within 50 um, and
+that target is open. Registers placed beside the pins as chain ends met it,
+but the layouts that carried them missed the clock slew or hold-buffer
+targets.
 
 None of the three layouts carries spare cells, so no later change to them
 can be made in metal only. A metal-only change would need spare gates and

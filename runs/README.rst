@@ -472,57 +472,92 @@ that the own checks and worst-path sessions read is linked as
      - 0 (router)
      - not read
      - 1g2-recovery.rst
-   * - ``1g2-ends-near``
-     - ``be9cdf4`` (``g15``, final DEF SHA-256 ``53bd950d``)
-     - routed; sign-off slack, electrical, clocks and power pass
+   * - ``1g2-ends-near`` and ``1g2-ends-near-whole``
+     - ``be9cdf4`` (final DEF SHA-256 ``53bd950d``)
+     - whole sign-off: SIGNOFF PASS (28 checks), chain ends within 9.0 um;
+       CI failed on the stitched layout's placement check (ends off the
+       sites)
      - +12.1
      - 0
      - +9.2 (FF, 10 ps)
      - 0
-     - 0 (router)
+     - 0
      - 53,124
      - 1g2-recovery.rst
+   * - ``1g2-ends-sites``
+     - ``06f0769``, flow reports
+     - routed; 3,430 hold buffers, 284.3 um2; ``aclk`` 39 ps ahead of ``clk``
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - 53,123
+     - 1g2-recovery.rst
+   * - ``1g2-hold3``
+     - ``06f0769`` with a 3 ps hold margin (scratch settings), flow reports
+     - routed; 3,337 hold buffers, 279.1 um2
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - 53,123
+     - 1g2-recovery.rst
+   * - ``1g2-balance-whole``
+     - ``907efc2`` (final DEF SHA-256 ``7996dd20``)
+     - whole sign-off: SIGNOFF PASS (28 checks); own clock slew check fails
+       (84.5 ps at seven memory clock inputs)
+     - +12.1
+     - 0
+     - +8.0 (FF, shift)
+     - 0
+     - 0
+     - 53,123
+     - 1g2-recovery.rst, excerpt ``1g2-balance-whole.txt``
    * - ``1g2-recovered``
-     - ``be9cdf4``
+     - ``e2ab5b5`` (the layout of ``6417023``, final DEF SHA-256
+       ``8e45bf2c``)
      - whole sign-off with ``--record``: SIGNOFF PASS (28 checks)
      - +12.1
      - 0
-     - +33.4, +20.9, +9.2 (SS, TT, FF)
+     - +28.3, +14.2, +5.2 (SS, TT, FF)
      - 0
      - 0
-     - 53,124
+     - 53,097
      - 1g2-recovery.rst, excerpt ``1g2-recovered.txt``
    * - ``worst-paths`` (release 1.2)
-     - layouts of ``96f54a4`` (A0, B0) and ``be9cdf4`` (speed grade), with the
-       extractions of ``closure-a0``, ``closure-b0`` and ``1g2-recovered``
+     - layouts of ``96f54a4`` (A0, B0) and ``6417023`` (speed grade), with the
+       extractions of ``closure-a0``, ``closure-b0`` and ``1g2-swap-whole``
      - worst path of each kind, the new kind ``scan_output`` included; hold
        buffers by kind of end
      - +20.5 (A0, B0), +12.1 (speed grade)
      - not read
-     - +4.8 (A0), +0.7 (B0), +9.2 (speed grade), FF
+     - +4.8 (A0), +0.7 (B0), +5.2 (speed grade), FF
      - not read
      - not read
-     - 52,895 (A0), 52,899 (B0), 53,124 (speed grade)
+     - 52,895 (A0), 52,899 (B0), 53,097 (speed grade)
      - worst-paths.rst, section Speed grade 1.2 GHz
    * - ``compare-views-1g2r``
-     - views and layout of ``be9cdf4``
+     - views and layout of ``6417023`` (rebuilt at ``e2ab5b5``)
      - each view of the speed grade against its layout and ``1g2-recovered``
      - +12.1
      - not read
-     - +33.4, SS
+     - +28.3, SS
      - not read
      - not read
-     - 53,124
+     - 53,097
      - integration notes, section Comparison of the views; excerpt
        ``compare-views-1g2r.txt``
    * - ``own-checks-1g2r``
-     - layout and scripts of ``be9cdf4``
-     - own checks of the recovered grade at its targets: all pass; every bad
-       case of ``make own-checks-fail`` turned down
+     - layout of ``6417023``, scripts of ``e2ab5b5``
+     - own checks of the recovered grade at its targets: all pass but the
+       chain ends (81 to 383 um from their pins); every bad case of ``make
+       own-checks-fail`` turned down
      - not read
      - not read
      - not read
      - not read
      - not read
-     - 53,124
+     - 53,097
      - 1g2-recovery.rst, excerpt ``own-checks-1g2r.txt``

@@ -335,12 +335,12 @@ Speed grade 1.2 GHz
 with the extraction and constraints of its last whole run, beside A0 and B0
 (``PATHS_A0_RUN=build/signoff/closure-a0
 PATHS_B0_RUN=build/signoff/closure-b0``, two sessions at a time at two
-threads each). Release 1.2's layout (final DEF SHA-256 ``53bd950d``, run
-``1g2-recovered``) gave exit 0 with 168 paths from three layouts, A0's and
-B0's rows as in the tables above. The kind ``scan_output`` (registers to
-``scan_out``) was added for this run, with +107.8 ps of setup at SS in A0
-and +109.4 ps in B0. The grade's figures, slack in ps (cells on the data
-path, wire share):
+threads each). Release 1.2's layout (final DEF SHA-256 ``8e45bf2c``, with
+the extraction of run ``1g2-swap-whole`` on that layout) gave exit 0 with
+168 paths from three layouts, A0's and B0's rows as in the tables above. The
+kind ``scan_output`` (registers to ``scan_out``) was added for this run, with
++107.8 ps of setup at SS in A0 and +109.4 ps in B0. The grade's figures,
+slack in ps (cells on the data path, wire share):
 
 .. list-table:: Speed grade 1.2 GHz, release 1.2, func mode
    :header-rows: 1
@@ -349,67 +349,66 @@ path, wire share):
      - Setup at SS (833 ps)
      - Hold at FF (10 ps; 30 ps between the clocks)
    * - ``walker_to_bank``
-     - +35.3 (20, 3.7%)
-     - +33.6 (4, 3.4%)
+     - +50.7 (23, 2.6%)
+     - +31.1 (4, 4.2%)
    * - ``bank_to_walker``
-     - +84.3 (15, 2.8%)
-     - +31.3 (3, 3.1%)
+     - +75.8 (16, 3.4%)
+     - +28.5 (3, 3.1%)
    * - ``session_gather``
-     - +168.8 (15, 9.0%)
-     - +35.6 (3, 0.6%)
+     - +225.9 (11, 3.3%)
+     - +28.0 (3, 1.0%)
    * - ``collector_to_rewrite``
-     - +378.4 (8, 1.8%)
-     - +16.9 (2, 0.5%)
+     - +376.2 (8, 2.4%)
+     - +18.3 (2, 0.8%)
    * - ``result_bus``
-     - +63.1 (7, 7.7%)
-     - +19.0 (3, 3.9%)
+     - +84.5 (9, 9.9%)
+     - +17.9 (4, 2.8%)
    * - ``clk_to_aclk``
-     - +230.1 (10, 1.4%)
-     - +40.5 (5, 4.7%)
+     - +241.7 (10, 1.1%)
+     - +32.6 (5, 0.6%)
    * - ``aclk_to_clk``
-     - +32.4 (18, 2.5%)
-     - +25.1 (5, 7.0%)
+     - +32.0 (25, 1.2%)
+     - +27.8 (5, 4.8%)
    * - ``memory_inputs``
-     - +51.2 (14, 3.1%)
-     - +9.2 (2, 1.2%)
+     - +83.5 (15, 3.4%)
+     - +8.4 (3, 1.7%)
    * - ``memory_outputs``
-     - +233.8 (8, 4.6%)
-     - +140.5 (3, 0.4%)
+     - +235.9 (7, 4.0%)
+     - +129.2 (3, 0.3%)
    * - ``input_to_register``
-     - +54.6 (23, 7.6%)
-     - +16.0 (5, 15.2%)
+     - +80.8 (14, 11.0%)
+     - +5.2 (3, 12.3%)
    * - ``register_to_output``
-     - +63.1 (7, 7.7%)
-     - +51.0 (4, 1.2%)
+     - +84.5 (9, 9.9%)
+     - +48.1 (3, 1.2%)
    * - ``input_to_output``
-     - +12.1 (3, 1.7%)
+     - +12.1 (3, 1.6%)
      - +17.9 (3, 2.9%)
    * - ``scan_input``
-     - +149.6 (7, 0.2%)
-     - +10.0 (1, 0.3%)
+     - +129.6 (11, 6.1%)
+     - +9.6 (1, 0.6%)
    * - ``scan_output``
-     - +78.1 (8, 0.3%)
-     - +51.1 (3, 1.1%)
+     - +94.4 (11, 10.5%)
+     - +71.7 (5, 8.0%)
 
 The grade's setup figure is still the port path ``rst_n`` to ``req_ready``
 (+12.1 ps of the 69 ps that the budgets leave it). Inside the block the
-tightest setup paths are the crossing from ``aclk`` to ``clk``
-(+32.4 ps, ``u_update.u_command_queue.g_entry[0].word[128]`` to
-``u_walk_cluster.g_bank[3].u_bank.port_data[60]``, with 50 ps of setup
-uncertainty between the clocks) and the walker and bank loop (+35.3 ps),
-since the threshold recovery gave the other paths' slack back down to about
-20 ps in the flow's estimate. The worst crossing hold at FF is +25.1 ps from
-``aclk`` to ``clk`` and +40.5 ps from ``clk`` to ``aclk``, and the worst
-input hold +16.0 ps (``req_data[9]`` to ``u_ingress.skid_data_q[9]``). The
-grade's worst hold at FF is a session memory's chip enable, +9.2 ps, which
-rests on the memory's typical view. Shift-mode setup is above +3,900 ps for
-every kind, and shift-mode hold at FF gave the same figures as functional
-mode except ``input_to_register`` (+15.4 ps).
+tightest setup path is the crossing from ``aclk`` to ``clk`` (+32.0 ps,
+``u_update.u_command_queue.g_entry[0].word[129]`` to
+``u_walk_cluster.g_bank[3].u_bank.port_data[3]``, with 50 ps of setup
+uncertainty between the clocks), since the threshold recovery gave the
+other paths' slack back down to about 20 ps in the flow's estimate. The
+worst crossing hold at FF is +27.8 ps from ``aclk`` to ``clk`` and +32.6 ps
+from ``clk`` to ``aclk``, and the worst input hold +5.2 ps (``req_data[37]``
+to ``u_ingress.skid_data_q[37]``), the grade's worst hold. The closest
+memory path is a session memory's write data, +8.4 ps at FF, which rests on
+the memory's typical view. Shift-mode setup is above +3,900 ps for every
+kind, and shift-mode hold at FF gave the same figures as functional mode.
 
-The grade's 2,514 hold buffers (205.3 um2, 2.3% of the cell area) serve 715
-scan inputs, 759 memory pins, 652 crossings and 388 other ends; 121 of them
-serve ends of more than one kind. 519 scan inputs are padded, 327 of them
-launched from behind another clock gate and 180 behind the same one.
+The grade's 1,858 hold buffers (151.1 um2, 1.7% of the cell area) serve 647
+scan inputs, 418 memory pins, 352 crossings and 441 other ends; 114 of them
+serve ends of more than one kind. 477 scan inputs are padded, 312 of them
+launched from behind another clock gate and 164 behind the same one.
 
 Release 1.1's layout (final DEF SHA-256 ``78b9757d``, run ``1g2-whole``)
 gave these figures, before the recovery:
