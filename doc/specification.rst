@@ -697,8 +697,8 @@ The scan pins lie on the west leg of the L, and the nearest register of the
 ``clk`` domain lies 97 to 192 um from the pins of each ``clk`` chain, so no
 order of the registers brings the ends of those chains within 50 um, and
 that target is open. Registers placed beside the pins as chain ends met it,
-but the layouts that carried them missed the clock slew or hold-buffer
-targets.
+but the layouts that carried them failed the stitched layout's placement
+check or missed the clock slew or hold-buffer targets.
 
 None of the three layouts carries spare cells, so no later change to them
 can be made in metal only. A metal-only change would need spare gates and

@@ -561,3 +561,16 @@ that the own checks and worst-path sessions read is linked as
      - not read
      - 53,097
      - 1g2-recovery.rst, excerpt ``own-checks-1g2r.txt``
+   * - ``release-1.2``
+     - ``d873d23``, clean clone inside the project's folder, empty build
+       folder and HOME
+     - make signoff (three levels and their own checks; exit 2 on the grade's
+       chain ends alone), then the three release runs: SIGNOFF PASS each,
+       lock compared
+     - +20.5 (A0, B0), +12.1 (speed grade)
+     - 0
+     - +4.8 (A0), +0.7 (B0), +5.2 (speed grade), FF
+     - 0
+     - 0
+     - 52,895 (A0), 52,899 (B0), 53,097 (speed grade)
+     - release-1.2.rst
