@@ -200,7 +200,6 @@ proc selection {side words} {
   switch -- $side,$kind {
     from,cells { set found [get_cells -quiet $rest] }
     to,cells { set found [ends_of $rest] }
-    from,ports -
     to,ports { set found [get_ports -quiet $rest] }
     from,inputs { set found [all_inputs -no_clocks] }
     to,outputs { set found [all_outputs] }
