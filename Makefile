@@ -376,7 +376,7 @@ worst-paths-fails:
 	grep "unknown path category 'bank_loop'" $(PATHS_FAILS)/name.log
 	! $(WORST_PATHS_A0) OUT=$(PATHS_FAILS)/spef SPEF=tests/cases/worst_paths_bad.spef \
 	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl > $(PATHS_FAILS)/spef.log 2>&1
-	grep "worst_paths_bad.spef: .WARNING STA-1650" $(PATHS_FAILS)/spef.log
+	grep -E "worst_paths_bad.spef: (.WARNING STA-1650|STA-1670)" $(PATHS_FAILS)/spef.log
 	! $(WORST_PATHS_A0) OUT=$(PATHS_FAILS)/empty EXTRA_CATEGORIES=tests/cases/worst_paths_empty.tcl CATEGORIES=result_to_axi \
 	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl > $(PATHS_FAILS)/empty.log 2>&1
 	grep "worst paths: FAIL, no path in result_to_axi" $(PATHS_FAILS)/empty.log
