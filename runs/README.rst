@@ -376,6 +376,19 @@ that the own checks and worst-path sessions read is linked as
      - 0 in each draw (none beyond a stock block's)
      - not read
      - drc-draws.rst
+   * - ``1g2-power``
+     - layout of ``9ff62fc`` with the run ``1g2-whole``, scripts of
+       ``6de9ba7``
+     - power and cell area of release 1.1's grade by group and kind (``make
+       power-groups``): 16.23 of 123.12 mW in standard cells, 1.35 mW of it
+       leakage
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 53,110
+     - 1g2-power.rst
    * - ``1g2-groups``
      - ``90abdfd`` with ``recover_power 0`` (build folder ``g4``)
      - routed; sign-off slack, electrical, clocks and power pass
@@ -438,6 +451,16 @@ that the own checks and worst-path sessions read is linked as
      - 0
      - 53,097
      - 1g2-recovery.rst
+   * - ``1g2-margin0``
+     - ``90abdfd`` with a 0 ps margin (scratch settings), flow reports
+     - routed; the layout tool's recovery changed no cell
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - 53,097
+     - 1g2-recovery.rst, after the table of deciding runs
    * - ``1g2-tree-reach``
      - tree without the data paths, memory feeds and shift hold margin of
        ``6417023``, the layout tool's recovery (``x3``)
