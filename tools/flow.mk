@@ -46,7 +46,7 @@ $(BUILD)/pdn.odb: $(BUILD)/stamps/pdn
 	$(call layout,,flow/pdn.tcl,pdn)
 
 # global placement, then the chains by location
-$(BUILD)/stamps/global: $(BUILD)/pdn.odb flow/place_global.tcl $(SETTINGS) $(SDC) FORCE
+$(BUILD)/stamps/global: $(BUILD)/pdn.odb flow/place_global.tcl flow/spare_cells.tcl $(SETTINGS) $(SDC) FORCE
 	$(stamp)
 $(BUILD)/global.odb: $(BUILD)/stamps/global
 	$(call layout,SDC=$(CONSTRAINTS)/func.sdc,flow/place_global.tcl,global)
@@ -143,3 +143,40 @@ build/%/views/done: build/%/final/$(DESIGN).odb flow/handoff.tcl flow/extraction
 	    || { tail -30 build/$*/logs/views_$${mode}_$$corner.log; exit 1; }; \
 	done
 	touch $@
+
+# revision 1 of the speed grade: synthesis of the patched copy, with the grade's constraints
+M1_SDC := $(wildcard constraints/*.sdc constraints/b0/*.sdc constraints/1g2/*.sdc)
+$(M1_RTL): $(M1_COPY)/applied ;
+$(M1)/stamps/synth: $(M1_RTL) $(M1_SDC) tools/synth.tcl design.json FORCE
+	$(stamp)
+$(M1)/synth/$(DESIGN).v: $(M1)/stamps/synth
+	@mkdir -p $(M1)/synth $(M1)/logs
+	$(SYNTHESIS) tools/synth.tcl $(M1)/synth $(DESIGN) constraints/1g2/func.sdc $(M1_RTL) > $(M1)/logs/synth.log 2>&1 \
+	  || { tail -30 $(M1)/logs/synth.log; exit 1; }
+	@! grep -E 'SDC-002' $(M1)/logs/synth.log
+
+# revision 1: the metal-only change on the base's routed database. The registers whose next state differs
+# are found by comparing the base's final netlist with the revision's synthesis, and must be the ones that
+# the change is written for; after the change none may differ
+M1_BASE := build/$(DESIGN)_1g2
+M1_CHANGED := $(foreach bit,0 1 2 3,u_update.u_axi_slave.b_error[$(bit)]) u_update.u_axi_slave.s_axi_rdata[8]
+M1_CONES = python3 scripts/eco_cones.py $(addprefix --lib ,$(CELL_LIBS)) --hold scan_en=0 --revision $(M1)/synth/$(DESIGN).v
+$(M1)/stamps/eco: $(M1_BASE)/final/$(DESIGN).odb $(M1_BASE)/final/$(DESIGN).v $(M1)/synth/$(DESIGN).v \
+  flow/eco_m1.tcl flow/eco_m1_route.tcl flow/eco_m1_final.tcl scripts/eco_cones.py scripts/eco_splice.py \
+  flow/settings.tcl flow/libraries.tcl flow/grade_1g2.tcl FORCE
+	$(stamp)
+$(M1)/final/$(DESIGN).odb: $(M1)/stamps/eco
+	@mkdir -p $(M1)/logs $(M1)/reports
+	$(M1_CONES) --base $(M1_BASE)/final/$(DESIGN).v $(foreach register,$(M1_CHANGED),--expect '$(register)') --out $(M1)/reports/cones_base.txt \
+	  > $(M1)/logs/cones_base.log 2>&1 || { tail -20 $(M1)/logs/cones_base.log; exit 1; }
+	BUILD=$(M1) GRADE=1g2 START=$(M1_BASE)/final/$(DESIGN).odb $(LAYOUT) -exit flow/eco_m1.tcl > $(M1)/logs/eco.log 2>&1 \
+	  || { tail -30 $(M1)/logs/eco.log; exit 1; }
+	BUILD=$(M1) GRADE=1g2 $(LAYOUT) -exit flow/eco_m1_route.tcl > $(M1)/logs/eco_route.log 2>&1 \
+	  || { tail -30 $(M1)/logs/eco_route.log; exit 1; }
+	python3 scripts/eco_splice.py --patched $(M1)/patched.def --routed $(M1)/changes_routed.def \
+	  --changed $(M1)/changed_nets.txt --out $(M1)/spliced.def > $(M1)/logs/splice.log 2>&1 || { tail -20 $(M1)/logs/splice.log; exit 1; }
+	BUILD=$(M1) GRADE=1g2 $(LAYOUT) -exit flow/eco_m1_final.tcl > $(M1)/logs/eco_final.log 2>&1 \
+	  || { tail -30 $(M1)/logs/eco_final.log; exit 1; }
+	$(M1_CONES) --base $(M1)/final/$(DESIGN).v --out $(M1)/reports/cones_revision.txt \
+	  > $(M1)/logs/cones_revision.log 2>&1 || { tail -20 $(M1)/logs/cones_revision.log; exit 1; }
+$(M1)/final/$(DESIGN).def $(M1)/final/$(DESIGN).v: $(M1)/final/$(DESIGN).odb
