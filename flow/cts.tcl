@@ -140,6 +140,26 @@ foreach entry $memory_pins {
   dict set memory_buffers $name [$iterm getNet]
   puts [format "%s fed from %s, %.1f um away" $name [$feed getName] [expr {double($distance) / $dbu}]]
 }
+
+# a clock that the trees left arriving before another at the registers is delayed at its port by buffers
+# until it arrives no earlier, so that the crossings between them keep their hold
+if {[llength $clock_balance]} {
+  lassign $clock_balance delayed reference
+  set port [$block findBTerm $delayed]
+  set box [$port getBBox]
+  set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+    [expr {double([[$block getCoreArea] yMin]) / $dbu + 1}]]
+  for {set count 0} {$count <= $clock_balance_buffers} {incr count} {
+    estimate_parasitics -placement
+    set lead [expr {[mean_clock_arrival $reference slow] - [mean_clock_arrival $delayed slow]}]
+    puts [format "%s arrives %.1f ps before %s at the registers, behind %d balance buffers" $delayed $lead $reference $count]
+    if {$lead <= 0 || $count == $clock_balance_buffers} {
+      break
+    }
+    insert_buffer -buffer_cell $memory_clock_buffer -net [[$port getNet] getName] -location $location \
+      -buffer_name clkbuf_balance -net_name clknet_balance
+  }
+}
 detailed_placement
 
 # double width and spacing on the trunks, the nets ahead of the gates that reach no register or memory

@@ -37,3 +37,39 @@ proc repair_shift_mode {parasitics margin} {
   repair_missed_hold $margin
   read_sdc $::env(SDC)
 }
+
+# scan_en ends below their own hold margin in shift mode get delay buffers ahead of them, by the net that
+# feeds them, until they meet it; the buffers are named as hold buffers and counted with them
+proc delay_scan_enable {parasitics margin buffer} {
+  read_sdc $::env(SHIFT_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -$parasitics
+    set short {}
+    set worst ""
+    foreach inst [$block getInsts] {
+      set iterm [$inst findITerm SE]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/SE]
+      set slack [expr {[get_property $pin slack_min] * 1.0}]
+      if {$slack < $margin} {
+        dict lappend short [[$iterm getNet] getName] [$inst getName]/SE
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    if {![dict size $short]} {
+      break
+    }
+    puts [format "scan_en round %d: %d ends on %d nets below %.1f ps, the worst at %.1f ps" $round \
+      [llength [concat {*}[dict values $short]]] [dict size $short] $margin $worst]
+    dict for {net pins} $short {
+      insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name hold -net_name scan_delay
+    }
+  }
+  read_sdc $::env(SDC)
+}

@@ -11,6 +11,9 @@ set_dont_use $dont_use
 set_thread_count $threads
 
 global_placement -timing_driven -density $place_density
+if {$spare_pitch > 0} {
+  source $flow/spare_cells.tcl
+}
 
 # the placer leaves some of its new buffers in the notch, so the cells are put on legal sites
 # before the chains are laid by location

@@ -106,6 +106,11 @@ if {$threshold_recovery} {
   repair_shift_mode global_routing $shift_hold_margin
 }
 
+# a speed grade may hold the scan_en ends to a hold margin of their own in shift mode
+if {$scan_enable_hold_margin > 0} {
+  delay_scan_enable global_routing $scan_enable_hold_margin $scan_enable_hold_buffer
+}
+
 # a speed grade may give a buffer again to an input port that repair left on logic
 if {$restore_port_buffers} {
   set dbu [$block getDefUnits]

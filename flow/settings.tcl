@@ -45,6 +45,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
 set place_density 0.60
+# spare cells for metal-only changes, in groups on a grid of this pitch (um); 0 places none
+set spare_pitch 0
 set utilization_low 44
 set utilization_high 50
 set port_buffer BUFx6f_ASAP7_75t_SL
@@ -73,11 +75,17 @@ set clock_slew 60
 set clock_skew 30
 # the tree builder may weigh the data paths in its clustering
 set clock_tree_timing 1
+# a clock delayed at its port until it arrives no earlier than another, with at most so many buffers
+set clock_balance {}
+set clock_balance_buffers 3
 
 # repair
 set setup_margin 0
 set hold_margin 6
 set shift_hold_margin 6
+# scan_en ends below this hold margin (ps) in shift mode get delay buffers of their own; 0 leaves them to repair
+set scan_enable_hold_margin 0
+set scan_enable_hold_buffer BUFx2_ASAP7_75t_R
 set hold_prefix hold_
 # after the last setup repair at global routing, SLVT cells whose paths keep this setup margin (ps) at SS
 # go to LVT, taken in steps of falling slack; 0 leaves the flavours as repair left them
