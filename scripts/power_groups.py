@@ -32,6 +32,7 @@ ROWS = [
     ("repair", "repair buffers and inverters (rebuffer*, load*)", "logic"),
     ("remap", "remapped gates (remap*)", "logic"),
     ("hold", "hold buffers", None),
+    ("spare", "spare cells and their tie cells (spare_*)", None),
     ("port", "port buffers (input*, output*, port_restore*)", None),
     ("memory", "memories", None),
     ("liberty", "Liberty models", "memory"),
@@ -330,6 +331,8 @@ def main():
             group_of[name] = "flop"
         elif name.startswith(hold_prefix):
             group_of[name] = "hold"
+        elif re.match(r"^spare_\d+_(\d+|tie)$", name):
+            group_of[name] = "spare"
         elif re.match(r"^(input|output|port_restore)\d+$", name) and on_port(name, master, masters, ports, nets_of, nets):
             group_of[name] = "port"
         elif re.match(r"^(rebuffer|load_slew)\d+$", name):

@@ -2,6 +2,7 @@
 """Bad inputs for the cell mix and scan chain checks, made at test time from a real layout by one small change."""
 
 import argparse
+import math
 import os
 import pathlib
 import re
@@ -15,6 +16,9 @@ from scan_chains import INSTANCE, clocks, read_netlist, read_places, trace
 LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 COMPONENT = re.compile(r"^(\s*-\s+)(\S+)(\s+)(\S+)(.*)$", re.M)
 PLACE = re.compile(r"(\+\s+(?:PLACED|FIXED)\s+\(\s*)-?\d+\s+-?\d+")
+STATEMENT = re.compile(r"^\s*-\s+(\S+)\s[^;]*;[ \t]*\n", re.M)
+SPARE = re.compile(r"^spare_(\d+)_(\d+|tie)$")
+REGISTERS = ("SDFH", "DFFH", "ICG")
 SCAN_INPUT = re.compile(r"(\.SI\(\s*)(\\\S+\s|[^()]*?)(\s*\))")
 
 
@@ -183,9 +187,92 @@ def chain_ends(args, settings):
     return text
 
 
+def spare_groups(text):
+    """Spare cells by group, with their places in DEF units."""
+    start, end = components_section(text)
+    groups = {}
+    for match in COMPONENT.finditer(text, start, end):
+        spare = SPARE.match(match.group(2))
+        place = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(5))
+        if spare and place:
+            member = (match.group(2), int(place.group(1)), int(place.group(2)))
+            groups.setdefault(int(spare.group(1)), []).append(member)
+    if not groups:
+        raise SystemExit("the layout holds no placed spare cell")
+    return groups
+
+
+def remove_groups(text, removed):
+    """The DEF without the spare cells of some groups and without the nets that join only those cells, their tie
+    nets. A spare gate that a change has wired into the logic cannot go, so such a group stops the case."""
+    cells = {name for members in removed.values() for name, _, _ in members}
+    for name in ("COMPONENTS", "NETS"):
+        match = re.search(rf"^{name}\s+(\d+)\s*;\n(.*?)^END {name}\b", text, re.S | re.M)
+        if not match:
+            raise SystemExit(f"the layout has no {name} section")
+        dropped = []
+
+        def drop(statement):
+            item = statement.group(1).replace("\\", "")
+            if name == "COMPONENTS" and item in cells:
+                dropped.append(item)
+                return ""
+            if name == "NETS":
+                head = statement.group(0).split("+", 1)[0]
+                joined = {inst.replace("\\", "") for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)}
+                if joined and joined <= cells:
+                    dropped.append(item)
+                    return ""
+                if joined & cells:
+                    wired = sorted(joined & cells)[0]
+                    raise SystemExit(f"{wired} is wired into {item}, so its group cannot be removed")
+            return statement.group(0)
+
+        body = STATEMENT.sub(drop, match.group(2))
+        count = int(match.group(1)) - len(dropped)
+        text = text[:match.start()] + f"{name} {count} ;\n" + body + text[match.end(2):]
+    return text
+
+
+def spare_reach(args, settings):
+    """Every spare group with a cell within the given radius of a register of the named block, below a height,
+    taken out."""
+    text = pathlib.Path(args.layout).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    groups = spare_groups(text)
+    start, end = components_section(text)
+    registers = []
+    for match in COMPONENT.finditer(text, start, end):
+        place = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(5))
+        name = match.group(2).replace("\\", "")
+        if name.startswith(args.near) and match.group(4).startswith(REGISTERS) and place \
+                and int(place.group(2)) / units < args.below:
+            registers.append((int(place.group(1)) / units, int(place.group(2)) / units))
+    if not registers:
+        raise SystemExit(f"the layout holds no register named {args.near}* below {args.below:g} um")
+    removed = {group: members for group, members in groups.items()
+               if any(math.hypot(x / units - rx, y / units - ry) <= args.radius
+                      for _, x, y in members for rx, ry in registers)}
+    print(f"{len(removed)} of {len(groups)} spare groups within {args.radius:g} um of {len(registers)} registers "
+          f"{args.near}* below {args.below:g} um removed")
+    return remove_groups(text, removed)
+
+
+def spare_share(args, settings):
+    """A fraction of the spare groups taken out, spread evenly over the group numbers."""
+    text = pathlib.Path(args.layout).read_text()
+    groups = spare_groups(text)
+    order = sorted(groups)
+    removed = {group: groups[group] for index, group in enumerate(order)
+               if int((index + 1) * args.fraction) > int(index * args.fraction)}
+    print(f"{len(removed)} of {len(groups)} spare groups removed")
+    return remove_groups(text, removed)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("case", choices=["slvt", "hold", "chain-length", "chain-spread", "chain-ends"])
+    parser.add_argument("case", choices=["slvt", "hold", "chain-length", "chain-spread", "chain-ends", "spare-reach",
+                                         "spare-share"])
     parser.add_argument("--def", dest="layout")
     parser.add_argument("--netlist")
     parser.add_argument("--settings", action="append", default=[])
@@ -198,17 +285,22 @@ def main():
     parser.add_argument("--remove", type=int, help="flops taken out of the longest chain")
     parser.add_argument("--chain", type=int, default=0)
     parser.add_argument("--distance", type=float, help="of the chain's end flops east of their pins, um")
+    parser.add_argument("--near", help="name prefix of the registers whose spare groups are removed")
+    parser.add_argument("--radius", type=float, help="of the removed spare groups around those registers, um")
+    parser.add_argument("--below", type=float, default=math.inf, help="height of those registers, um")
+    parser.add_argument("--fraction", type=float, help="of the spare groups removed")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     needs = {"slvt": ["layout", "share"], "hold": ["layout"], "chain-length": ["netlist", "length"],
-             "chain-spread": ["netlist", "remove"], "chain-ends": ["netlist", "layout", "distance"]}
+             "chain-spread": ["netlist", "remove"], "chain-ends": ["netlist", "layout", "distance"],
+             "spare-reach": ["layout", "near", "radius"], "spare-share": ["layout", "fraction"]}
     missing = [option for option in needs[args.case] if getattr(args, option) is None]
     if missing or (args.case == "hold" and (args.count is None) == (args.area is None)):
         parser.error(f"{args.case} needs {', '.join(missing) or 'one of --count and --area'}")
 
     settings, _ = read_layers(args.settings)
     make = {"slvt": slvt, "hold": hold, "chain-length": chain_length, "chain-spread": chain_spread,
-            "chain-ends": chain_ends}[args.case]
+            "chain-ends": chain_ends, "spare-reach": spare_reach, "spare-share": spare_share}[args.case]
     text = make(args, settings)
     out = pathlib.Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
