@@ -7,8 +7,8 @@ SPEED_GRADES := 1g2
 LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
 BUILD := build/$(LEVEL)
 BUILD_B0 := build/$(DESIGN)_b0
-# the constraints folder of a level: resolver, resolver_b0 or resolver_GRADE
-level_constraints = constraints$(patsubst $(DESIGN)%,%,$(subst _,/,$(1)))
+# the constraints folder of a level: resolver, resolver_b0 or resolver_GRADE; a grade's revision takes the grade's
+level_constraints = constraints$(patsubst %/m1,%,$(patsubst $(DESIGN)%,%,$(subst _,/,$(1))))
 CONSTRAINTS := $(call level_constraints,$(LEVEL))
 THREADS := 4
 export THREADS
@@ -19,7 +19,7 @@ SDC := $(wildcard constraints/*.sdc) $(if $(GRADE),$(wildcard constraints/b0/*.s
 SETTINGS := flow/settings.tcl flow/libraries.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
 MODES := func shift
 
-.PHONY: designs designs-check grades grade-pictures all synth floorplan place cts route final eco views pictures congestion-picture early equivalence check-floorplan check-floorplan-fails picture ci-flow bench signoff model model-check function ci tools-check sim FORCE
+.PHONY: eco-m1 revisions own-checks-m1 function-m1 designs designs-check grades grade-pictures all synth floorplan place cts route final eco views pictures congestion-picture early equivalence check-floorplan check-floorplan-fails picture ci-flow bench signoff model model-check function ci tools-check sim FORCE
 all: place
 
 # a stage is redone when the content of its inputs changes, whatever their dates
@@ -28,6 +28,13 @@ define stamp
 	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# revision 1 of the speed grade's register map. The released RTL, model, bench and cases stay as they are:
+# the revision's changes are the patches in eco/, applied in name order to a copy under the revision's build folder
+M1_LEVEL := $(DESIGN)_1g2_m1
+M1 := build/$(M1_LEVEL)
+M1_COPY := $(M1)/copy
+M1_RTL := $(addprefix $(M1_COPY)/,$(RTL))
 
 include tools/flow.mk
 
@@ -38,6 +45,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/final/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds
 eco: $(BUILD_B0)/final/$(DESIGN).def $(BUILD_B0)/final/$(DESIGN).v $(BUILD_B0)/final/$(DESIGN).gds
+eco-m1: $(M1)/final/$(DESIGN).def $(M1)/final/$(DESIGN).v $(M1)/final/$(DESIGN).gds
 
 # hand-off views of both steppings, or of a speed grade under GRADE, beside their GDS, DEF and netlist:
 # LEF, Liberty at SS, TT and FF, SPEF and the constraints of each mode as the timer read them
@@ -127,23 +135,44 @@ function:
 # each speed grade's description is generated from design.json and must be the generator's
 designs:
 	$(foreach grade,$(SPEED_GRADES),python3 scripts/grade_design.py --grade $(grade) --out designs/$(DESIGN)_$(grade).json;)
+	python3 scripts/grade_design.py --grade 1g2 --revision m1 --out designs/$(M1_LEVEL).json
 
 designs-check: designs
 	git diff --exit-code --stat -- designs
 
-ci: tools-check model-check designs-check function ci-flow
+ci: tools-check model-check designs-check function function-m1 ci-flow
 	$(foreach grade,$(SPEED_GRADES),$(MAKE) --no-print-directory ci-flow GRADE=$(grade);)
+
+# the revision's patched copy: its bench on its RTL, with mutants
+function-m1: eco-copy
+	signoff run signoff/$(M1_LEVEL).toml --only lock,design,bench,mutants --out build/signoff/function-m1
 
 # both steppings and every speed grade from a clean checkout to GDS and hand-off views, the sign-off command
 # on each, then the own checks, whatever the verdicts
-signoff: final eco views grades
+signoff: final eco views grades revisions
 	status=0; \
 	  signoff run signoff/$(DESIGN).toml || status=1; \
 	  signoff run signoff/$(DESIGN)_b0.toml || status=1; \
 	  for grade in $(SPEED_GRADES); do signoff run signoff/$(DESIGN)_$$grade.toml || status=1; done; \
+	  signoff run signoff/$(M1_LEVEL).toml || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-checks-b0 || status=1; \
 	  for grade in $(SPEED_GRADES); do $(MAKE) --no-print-directory own-checks GRADE=$$grade || status=1; done; \
+	  $(MAKE) --no-print-directory own-checks-m1 || status=1; \
+	  exit $$status
+
+# revision 1 of the speed grade to GDS and hand-off views, on the grade's settings
+revisions:
+	$(MAKE) --no-print-directory eco-m1 $(M1)/views/done GRADE=1g2
+
+# the own checks on revision 1, with the grade's settings and constraints, the patched copy's RTL and the
+# revision's sign-off extraction, and its GDS against the base's layer by layer
+own-checks-m1:
+	@status=0; \
+	  $(MAKE) --no-print-directory own-checks GRADE=1g2 BUILD=$(M1) RTL="$(M1_RTL)" FINAL_DEF=$(M1)/final/$(DESIGN).def \
+	    FINAL_NETLIST=$(M1)/final/$(DESIGN).v CHECKS=build/checks_1g2_m1 \
+	    SLEW_SPEF_DIR=build/signoff/$(M1_LEVEL)/parasitics || status=1; \
+	  $(MAKE) --no-print-directory gds-layers || status=1; \
 	  exit $$status
 
 # each speed grade to GDS and hand-off views
@@ -167,10 +196,10 @@ FINAL_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v) $(BUILD)/pla
 CHECKS := build/checks$(if $(GRADE),_$(GRADE))
 SDC_DIR := $(CONSTRAINTS)
 SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9]*\).*/\1/p' flow/settings.tcl)
-OWN_CHECKS := check-scan-chains check-scan-shift check-reset-x check-clock-slew check-cell-mix check-floorplan-final
+OWN_CHECKS := check-scan-chains check-scan-shift check-reset-x check-clock-slew check-cell-mix check-floorplan-final check-spare-cells
 LIMIT_CASES := check-cell-mix-slvt check-cell-mix-hold-count check-cell-mix-hold-area \
   check-scan-chains-length check-scan-chains-spread check-scan-chains-ends
-OWN_CASES := $(addsuffix -fails,$(OWN_CHECKS) check-eco bench-rate $(LIMIT_CASES))
+OWN_CASES := $(addsuffix -fails,$(OWN_CHECKS) check-eco bench-rate gds-layers $(LIMIT_CASES))
 .PHONY: own-checks own-checks-b0 own-checks-fail check-eco check-eco-fails scan-chain-table $(OWN_CHECKS) $(OWN_CASES) clock-slew-bad
 
 include tools/checks.mk
@@ -389,5 +418,67 @@ POWER_DEF ?= $(BUILD)/final/$(DESIGN).def
 power-groups:
 	python3 scripts/power_groups.py --run $(POWER_RUN) --def $(POWER_DEF) \
 	  --limits signoff/$(LEVEL).limits.toml --settings flow/settings.tcl
+
+# the revision's copy
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+COPIED := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/macros/*.sv tests/cases/*))
+.PHONY: eco-copy
+eco-copy: $(M1_COPY)/applied
+$(M1)/stamps/copy: $(ECO_PATCHES) $(COPIED) FORCE
+	$(stamp)
+$(M1_COPY)/applied: $(M1)/stamps/copy
+	rm -rf $(M1_COPY) && mkdir -p $(M1_COPY)/tests
+	cp -r rtl model tb $(M1_COPY)/ && cp -r tests/cases $(M1_COPY)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 --quiet --forward -d $(M1_COPY) < $$patch || exit 1; done
+	touch $@
+
+# spare cells of a level's layout under its settings; levels without spares only have the layout read. The bad cases
+# break the speed grade's spares: the groups around the AXI slave's registers in the west leg (below 112 um, the top
+# of the leg), so that reach alone fails, and every second group, so that the share falls under its minimum
+SPARE_CELLS := python3 scripts/spare_cells.py
+SPARE_BAD_DEF ?= $(BAD_LAYOUT).def
+.PHONY: check-spare-cells check-spare-cells-fails check-spare-cells-reach-fails check-spare-cells-share-fails gds-layers gds-layers-fails
+
+check-spare-cells:
+	$(SPARE_CELLS) --def $(FINAL_DEF) $(CHECK_SETTINGS)
+
+check-spare-cells-fails: check-spare-cells-reach-fails check-spare-cells-share-fails
+
+check-spare-cells-reach-fails:
+	$(BREAK) spare-reach --def $(SPARE_BAD_DEF) --near u_update.u_axi_slave. --radius 60 --below 112 \
+	  --out $(BAD_DIR)/spare_reach.def
+	! $(SPARE_CELLS) --def $(BAD_DIR)/spare_reach.def $(BAD_SETTINGS) > $(BAD_DIR)/spare_reach.txt
+	grep -E '^FAIL reach: [0-9]+ registers lie beyond 40 um of a spare group, .*spare_reach' $(BAD_DIR)/spare_reach.txt
+	! grep '^FAIL share' $(BAD_DIR)/spare_reach.txt
+
+check-spare-cells-share-fails:
+	$(BREAK) spare-share --def $(SPARE_BAD_DEF) --fraction 0.5 --out $(BAD_DIR)/spare_share.def
+	! $(SPARE_CELLS) --def $(BAD_DIR)/spare_share.def $(BAD_SETTINGS) > $(BAD_DIR)/spare_share.txt
+	grep -E '^FAIL share: spare cells are 0\.[0-9]+% of the cell area, under 1% \(spare_share_min' $(BAD_DIR)/spare_share.txt
+
+# GDS of a metal-only revision against its base, layer by layer: only the allowed layers may differ, and the
+# top cell must place the same instances. The merge writes the DEF's placement blockage (the notch) on 31/0,
+# a number the kit's layer map leaves free, so it is named here
+GDS_BASE ?= build/$(DESIGN)_1g2/final/$(DESIGN).gds
+GDS_REVISION ?= $(M1)/final/$(DESIGN).gds
+GDS_ALLOW ?= M1 M2 M3 M4 V1 V2 V3
+GDS_NAMES ?= 31/0=PLACEMENT_BLK
+GDS_BAD := $(CHECKS)/gds_bad
+GDS_LAYERS = timeout 1800 $${PYTHON_EXE:-python3} scripts/gds_layers.py --base $(GDS_BASE) \
+  $(addprefix --allow ,$(GDS_ALLOW)) $(addprefix --name ,$(GDS_NAMES)) --threads $(THREADS)
+
+gds-layers:
+	$(GDS_LAYERS) --revision $(GDS_REVISION)
+
+# a copy of the base with one box added on M5, and the base cut short
+gds-layers-fails:
+	@mkdir -p $(GDS_BAD)
+	$${PYTHON_EXE:-python3} -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); layout.top_cell().shapes(layout.layer(50, 0)).insert(db.Box(0, 0, 400, 4000)); layout.write(sys.argv[2])' \
+	  $(GDS_BASE) $(GDS_BAD)/m5.gds
+	! $(GDS_LAYERS) --revision $(GDS_BAD)/m5.gds > $(GDS_BAD)/m5.txt
+	grep -E '^FAIL M5 \(50/0\) differs, outside the allowed layers' $(GDS_BAD)/m5.txt
+	head -c 5000000 $(GDS_BASE) > $(GDS_BAD)/truncated.gds
+	! $(GDS_LAYERS) --revision $(GDS_BAD)/truncated.gds > $(GDS_BAD)/truncated.txt
+	grep -E '^FAIL cannot read .*truncated\.gds: Unexpected end-of-file' $(GDS_BAD)/truncated.txt
 
 FORCE:

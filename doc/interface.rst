@@ -289,12 +289,41 @@ Registers
    * - 0x020
      - ``INFO``
      - R
-     - [7:0] number of walkers.
+     - [7:0] number of walkers, [11:8] revision of the register map.
 
 Every other address, including an address that is not a multiple of four,
-returns SLVERR (``2'b10``): a write there has no effect and a read returns 0. Every mapped access returns OKAY, including writes to
-``STATUS`` and ``INFO``, which have no effect. All registers reset to 0 on
-``s_axi_aresetn``.
+returns SLVERR (``2'b10``): a write there has no effect and a read returns 0.
+All registers reset to 0 on ``s_axi_aresetn``.
+
+Revisions of the register map
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two revisions exist. Software tells them apart by ``INFO`` bits [11:8], and
+they differ in nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What software sees
+     - Revision 0: steppings A0 and B0, the speed grade's base layout
+     - Revision 1: the speed grade's metal-only revision 1
+   * - ``INFO`` bits [11:8]
+     - 0
+     - 1
+   * - A write to ``STATUS`` or ``INFO``
+     - OKAY (``2'b00``), no effect
+     - SLVERR (``2'b10``), no effect
+   * - Every other access
+     - as above
+     - the same as revision 0
+
+In both revisions a write to ``STATUS`` or ``INFO`` changes no register,
+whatever its byte strobes (all sixteen patterns, none set included), and takes
+one write response in order like any other write: it waits behind up to four
+responses, and the readies fall for it while the command queue is full as they
+do for every write. Only the response code differs. A read of ``INFO``
+returns OKAY and ``{20'd0, revision, walkers}``; bits [31:12] read 0. Every
+other mapped access returns OKAY.
 
 Commands
 ~~~~~~~~
@@ -483,6 +512,8 @@ Where requests meet
        value.
    * - An access to an unmapped address
      - SLVERR, no effect, read data 0.
+   * - A write to ``STATUS`` or ``INFO``
+     - No effect. OKAY in revision 0, SLVERR in revision 1.
    * - Two commands for the same record
      - Executed in order; the later one wins.
 

@@ -700,11 +700,65 @@ that target is open. Registers placed beside the pins as chain ends met it,
 but the layouts that carried them failed the stitched layout's placement
 check or missed the clock slew or hold-buffer targets.
 
-None of the three layouts carries spare cells, so no later change to them
-can be made in metal only. A metal-only change would need spare gates and
-flops placed after global placement, with their inputs tied, held out of
-repair and spread over the core, and room for the repair that a change
-brings along.
+Spare cells and revision 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 gives the grade's layout spare cells before its base layers are
+taken as final, and makes the first late change, revision 1 of the register
+map (Table updates, section Revisions of the register map in the interface
+description), in metal only on that routed database. A0 and B0 have no spare
+cells and stay as released, and so do the RTL, model, bench and cases: the
+revision's changes are patches in ``eco/`` that make applies to a copy under
+the revision's build folder. Release 1.2's grade layout is built by its
+release commit.
+
+The spare cells are groups of one mix of LVT gates: two INVx1, BUFx2,
+NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1 and XOR2x1, with one
+TIELOx1 whose output ties every input of the group. Outputs are left open.
+The mix has no flop, because a spare flop would need a tied clock, which
+stops the scan stitch and leaves an unclocked register, or a place on the
+tree, which a metal-only change could not use without changing the tree's
+sinks. The groups are created after global placement and before
+legalization. Each 30 um square of the core with rows over at least 15% of
+its area gets a group at the centre of its standard cells, and two where the
+cells fill more than half of the rows. Spares and tie nets are held out of
+every repair, resize and removal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Reach
+     - every register within 40 um of a group, on a path that crosses no
+       memory (memories block M1 to M4)
+   * - Share
+     - 1 to 2% of the cell area
+   * - The base with spares
+     - every figure of release 1.2 and its recovery targets, the cell area
+       without the spare cells at most 9,100 um2
+
+Revision 1 changes the next state of five registers of the AXI4-Lite slave
+(the write response error bits ``b_error[0]`` to ``[3]`` and the read data
+bit ``s_axi_rdata[8]``) and needs no new register. The change is mapped onto
+spare gates by rewiring their pins. A write to ``STATUS`` or ``INFO`` is
+turned into a write to an unaligned address by setting bit 0 of the address
+that the write decode reads, from the port and from the held address alike,
+so it returns SLVERR and changes nothing while the held address keeps the
+port's value. Among the mapped addresses only ``STATUS`` (bits 5:2 = 0101)
+and ``INFO`` (1000) have bit 5 set, or bits 4 and 2 without bit 3. The read
+data bit 8 gains a term for a read of ``INFO``, decoded next to the address
+buffers and carried by three spare buffers to the read multiplexer, where it
+enters an OR gate ahead of the register. Taps come from register outputs or
+port buffer outputs, never from port nets.
+
+Only wires and vias of M1 to M4 (V1 to V3) change. V4 and above, with the
+AXI4-Lite pins and clock trunks on M5 and the memory buses on M6 and M7,
+stay as in the base, and so do the cells, the clock tree, the grid, the
+pins and the outline. A changed net whose wires reach M5 or above keeps them
+and gains only a branch. The revision is signed off as a whole layout under
+the level ``resolver_1g2_m1``, with the grade's locked limits and a frozen
+comparison against the base's final layout.
 
 Limits
 ------
