@@ -161,14 +161,19 @@ $(M1)/synth/$(DESIGN).v: $(M1)/stamps/synth
 M1_BASE := build/$(DESIGN)_1g2
 M1_CHANGED := $(foreach bit,0 1 2 3,u_update.u_axi_slave.b_error[$(bit)]) u_update.u_axi_slave.s_axi_rdata[8]
 M1_CONES = python3 scripts/eco_cones.py $(addprefix --lib ,$(CELL_LIBS)) --hold scan_en=0 --revision $(M1)/synth/$(DESIGN).v
+# the read data's term: a read of INFO (0x020), searched for in the cones of the read data bits
+M1_TERM := --port s_axi_araddr --width 12 --value 0x020 --register 'u_update.u_axi_slave.s_axi_rdata[4]' \
+  --register 'u_update.u_axi_slave.s_axi_rdata[8]' --draw 0x000,0x004,0x008,0x00C,0x010,0x014,0x018,0x01C,0x020,0x024,0x021,0x028,0x030,0x060,0x220,0x820
 $(M1)/stamps/eco: $(M1_BASE)/final/$(DESIGN).odb $(M1_BASE)/final/$(DESIGN).v $(M1)/synth/$(DESIGN).v \
-  flow/eco_m1.tcl flow/eco_m1_route.tcl flow/eco_m1_final.tcl scripts/eco_cones.py scripts/eco_splice.py \
+  flow/eco_m1.tcl flow/eco_m1_route.tcl flow/eco_m1_final.tcl scripts/eco_cones.py scripts/eco_terms.py scripts/eco_splice.py \
   flow/settings.tcl flow/libraries.tcl flow/grade_1g2.tcl FORCE
 	$(stamp)
 $(M1)/final/$(DESIGN).odb: $(M1)/stamps/eco
 	@mkdir -p $(M1)/logs $(M1)/reports
 	$(M1_CONES) --base $(M1_BASE)/final/$(DESIGN).v $(foreach register,$(M1_CHANGED),--expect '$(register)') --out $(M1)/reports/cones_base.txt \
 	  > $(M1)/logs/cones_base.log 2>&1 || { tail -20 $(M1)/logs/cones_base.log; exit 1; }
+	python3 scripts/eco_terms.py --netlist $(M1_BASE)/final/$(DESIGN).v $(addprefix --lib ,$(CELL_LIBS)) --hold scan_en=0 \
+	  $(M1_TERM) --out $(M1)/terms.txt > $(M1)/logs/terms.log 2>&1 || { tail -20 $(M1)/logs/terms.log; exit 1; }
 	BUILD=$(M1) GRADE=1g2 START=$(M1_BASE)/final/$(DESIGN).odb $(LAYOUT) -exit flow/eco_m1.tcl > $(M1)/logs/eco.log 2>&1 \
 	  || { tail -30 $(M1)/logs/eco.log; exit 1; }
 	BUILD=$(M1) GRADE=1g2 $(LAYOUT) -exit flow/eco_m1_route.tcl > $(M1)/logs/eco_route.log 2>&1 \
