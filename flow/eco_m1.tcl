@@ -10,40 +10,37 @@ set dbu [$block getDbUnitsPerMicron]
 
 # the difference, as gates on spare cells. An input is a port's buffer output (port:), a register's output
 # (register:), the data net where a term can be ORed into a register's next value (next:), another gate of
-# the patch (gate:) or the spare group's tie net (tie). A gate stands by the pins that it reads (inputs), by
-# the pins that its output takes over (output), or at a share of the way from the gate that it reads to
-# those pins (a repeater).
+# the patch (gate:) or the spare group's tie net (tie). A gate stands by what it reads (inputs: the drivers
+# of the taps of all the gates that feed the same output) or by the pins that its output takes over (output).
 # A write to STATUS or INFO is made a write to an unaligned address by setting bit 0 of the address that
 # the write decode reads, from the port and from the held address alike, so it gets SLVERR and changes
 # nothing; the held address itself keeps the port's value. Among the mapped addresses only STATUS (bits 5:2
 # = 0101) and INFO (1000) have bit 5, or bits 4 and 2 without bit 3. The read data bit 8 gains a term for a
-# read of INFO (0x020), decoded by the address buffers and carried to the read multiplexer. An AOI21 with
-# both AND inputs on one net serves as a NOR2, since each group has a single NOR2
+# read of INFO (0x020), NANDed into the read multiplexer with the complement of the old data. The term is
+# the multiplexer's own select of INFO (term:, found by simulation, since INFO's bit 4 reads it): decoded
+# again from the address buffers it had to cross 460 um of M2 to M4 and missed setup at SS by 36 to 68 ps.
+# Each group has a single NOR2 and NAND2, so an AOI21 with both AND inputs on one net serves as a NOR2. The gates are mapped in
+# this order, so the held address's, whose taps are flop outputs, take the spares nearest their registers,
+# and the port address's take the other kinds of the same group: the write decode feeds the enables of
+# the staging registers' clock gates, which have little setup slack to give
 set axi u_update.u_axi_slave
 set patch [list \
-  aw_both     NAND2x1 {port:s_axi_awaddr[4] port:s_axi_awaddr[2]} inputs \
-  aw_status   OR2x2   {gate:aw_both port:s_axi_awaddr[3]} inputs \
-  aw_low      NOR2x1  {port:s_axi_awaddr[0] port:s_axi_awaddr[5]} inputs \
-  aw_bit0     AOI21x1 {gate:aw_low gate:aw_status tie} output \
   held_both   NOR2x1  "register:$axi.address_held\[4\] register:$axi.address_held\[2\]" inputs \
   held_high   NAND2x1 "register:$axi.address_held\[0\] register:$axi.address_held\[5\]" inputs \
   held_bit0_n AOI21x1 "register:$axi.address_held\[3\] gate:held_both gate:held_high" output \
-  ar_none01   NOR2x1  {port:s_axi_araddr[0] port:s_axi_araddr[1]} inputs \
-  ar_none23   AOI21x1 {port:s_axi_araddr[2] port:s_axi_araddr[2] port:s_axi_araddr[3]} inputs \
-  ar_zero0    AND2x2  {gate:ar_none01 gate:ar_none23} inputs \
-  ar_none46   NOR2x1  {port:s_axi_araddr[4] port:s_axi_araddr[6]} inputs \
-  ar_none78   AOI21x1 {port:s_axi_araddr[7] port:s_axi_araddr[7] port:s_axi_araddr[8]} inputs \
-  ar_zero1    AND2x2  {gate:ar_none46 gate:ar_none78} inputs \
-  ar_any910   OR2x2   {port:s_axi_araddr[9] port:s_axi_araddr[10]} inputs \
-  ar_none911  NOR2x1  {gate:ar_any910 port:s_axi_araddr[11]} inputs \
-  ar_some     NAND2x1 {gate:ar_zero0 gate:ar_zero1} inputs \
-  ar_high_n   NAND2x1 {gate:ar_none911 port:s_axi_araddr[5]} inputs \
-  ar_info     AOI21x1 {gate:ar_some gate:ar_some gate:ar_high_n} inputs \
-  ar_info_1   BUFx2   {gate:ar_info} 0.25 \
-  ar_info_2   BUFx2   {gate:ar_info_1} 0.333 \
-  ar_info_3   BUFx2   {gate:ar_info_2} 0.5 \
-  rdata8      OR2x2   "next:$axi.s_axi_rdata\[8\] gate:ar_info_3" output \
+  aw_both     AND2x2  {port:s_axi_awaddr[4] port:s_axi_awaddr[2]} inputs \
+  aw_both_n   INVx1   {gate:aw_both} inputs \
+  aw_low      OR2x2   {port:s_axi_awaddr[0] port:s_axi_awaddr[5]} inputs \
+  aw_low_n    INVx1   {gate:aw_low} inputs \
+  aw_bit0     OAI21x1 {gate:aw_both_n port:s_axi_awaddr[3] gate:aw_low_n} output \
+  rdata8_n    INVx1   "next:$axi.s_axi_rdata\[8\]" output \
+  rdata8      NAND2x1 {term:complement gate:rdata8_n} output \
 ]
+
+# a patch net longer than this (um) gets spare buffers as repeaters, so that its transition stays within
+# the limit on M2 to M4
+set repeater_reach 65
+set repeater BUFx2
 
 # where the patch's outputs go: a register's next value, or the loads that a net feeds, but for the scan
 # input of the next flop and the path into a register's data pin, which keep the old value
@@ -143,6 +140,38 @@ proc data_point {block name} {
   return $iterm
 }
 
+# a net of the base that carries a term that the change needs, or its complement, listed by the comparison
+# of cones: the one whose driver lies nearest a register's data point, where such terms are used
+proc term_net {block polarity} {
+  global build data_points_used
+  set file [open $build/terms.txt]
+  set best ""
+  while {[gets $file line] >= 0} {
+    lassign $line name kind
+    if {$kind ne $polarity} {
+      continue
+    }
+    set net [$block findNet $name]
+    lassign [pin_location [$net getFirstOutput]] x y
+    set distance ""
+    foreach point $data_points_used {
+      lassign $point ux uy
+      if {$distance eq "" || abs($x - $ux) + abs($y - $uy) < $distance} {
+        set distance [expr {abs($x - $ux) + abs($y - $uy)}]
+      }
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  close $file
+  if {$best eq ""} {
+    error "no net carries the $polarity of the term"
+  }
+  return $best
+}
+
 # a port's buffer output; the port net itself is never tapped, so that the port keeps its buffer
 proc source_net {block signal} {
   lassign [split $signal :] kind name
@@ -160,6 +189,9 @@ proc source_net {block signal} {
     }
     next {
       return [[data_point $block $name] getNet]
+    }
+    term {
+      return [term_net $block $name]
     }
   }
   error "unknown source $signal"
@@ -220,19 +252,13 @@ proc centre {points} {
   return [list $cx $cy]
 }
 
-# places: a tapped net's pins, a gate's inputs, the pins that an output takes over
-proc net_pins_centre {net} {
-  set points {}
-  foreach iterm [$net getITerms] {
-    lappend points [pin_location $iterm]
-  }
-  return [centre $points]
-}
-
+# places of what a gate reads and of the pins that an output takes over
 set outputs {}
+set data_points_used {}
 foreach {move target output kept} $moves {
   if {$move eq "register"} {
     dict set outputs $output [pin_location [data_point $block $target]]
+    lappend data_points_used [dict get $outputs $output]
   } else {
     dict set outputs $output [centre [lmap iterm [loads_to_move $block $target $kept] {pin_location $iterm}]]
   }
@@ -256,31 +282,22 @@ proc final_output {gate} {
   return $gate
 }
 
-set anchors {}
-foreach {gate kind inputs at} $patch {
+# the gates that feed one output stand together, at the middle of the drivers of all their taps, so that
+# no path zigzags between groups
+set homes {}
+foreach output [dict keys $outputs] {
   set points {}
-  foreach input $inputs {
-    if {$input eq "tie"} {
+  foreach {gate kind inputs at} $patch {
+    if {[final_output $gate] ne $output || $at eq "output"} {
       continue
     }
-    if {[string match gate:* $input]} {
-      lappend points [dict get $anchors [string range $input 5 end]]
-    } elseif {[string match next:* $input]} {
-      lappend points [pin_location [data_point $block [string range $input 5 end]]]
-    } else {
-      lappend points [net_pins_centre [source_net $block $input]]
+    foreach input $inputs {
+      if {[string match port:* $input] || [string match register:* $input] || [string match term:* $input]} {
+        lappend points [pin_location [[source_net $block $input] getFirstOutput]]
+      }
     }
   }
-  set destination [dict get $outputs [final_output $gate]]
-  if {$at eq "inputs"} {
-    dict set anchors $gate [centre $points]
-  } elseif {$at eq "output"} {
-    dict set anchors $gate $destination
-  } else {
-    lassign [centre $points] x0 y0
-    lassign $destination x1 y1
-    dict set anchors $gate [list [expr {$x0 + $at * ($x1 - $x0)}] [expr {$y0 + $at * ($y1 - $y0)}]]
-  }
+  dict set homes $output [expr {[llength $points] ? [centre $points] : [dict get $outputs $output]}]
 }
 
 # unused spare gates by master
@@ -305,50 +322,45 @@ proc note_change {net kind} {
   }
 }
 
-# the gates, each on the nearest unused spare of its kind to its anchor
-set gates {}
-set used {}
-set added {}
-foreach {gate kind inputs at} $patch {
-  set nets {}
-  foreach input $inputs {
-    if {$input eq "tie"} {
-      lappend nets tie
-    } elseif {[string match gate:* $input]} {
-      lappend nets [dict get $gates [string range $input 5 end] net]
-    } else {
-      lappend nets [source_net $block $input]
-    }
-  }
-  lassign [dict get $anchors $gate] cx cy
+proc nearest_spare {kind x y} {
+  global unused
   if {![dict exists $unused $kind] || ![llength [dict get $unused $kind]]} {
-    error "no unused spare $kind is left for $gate"
+    error "no unused spare $kind is left"
   }
   set best ""
   set best_distance 0
   foreach inst [dict get $unused $kind] {
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    lassign [$inst getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $inst
       set best_distance $distance
     }
   }
   dict set unused $kind [lsearch -all -inline -not -exact [dict get $unused $kind] $best]
+  return [list $best $best_distance]
+}
 
-  # the spare's inputs off its tie net and onto the patch's, in pin order; a used spare and its tie net
-  # are no longer held out of change
+proc spare_location {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+# a spare gate's inputs off its tie net and onto the given nets, in pin order; a used spare and its tie
+# net are no longer held out of change
+proc wire_spare {inst nets} {
+  global added
   set tie_net ""
-  foreach iterm [$best getITerms] {
+  foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       set tie_net [$iterm getNet]
       break
     }
   }
-  $best setDoNotTouch 0
+  $inst setDoNotTouch 0
   $tie_net setDoNotTouch 0
   set index 0
-  foreach iterm [$best getITerms] {
+  foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
@@ -361,11 +373,82 @@ foreach {gate kind inputs at} $patch {
     $iterm connect $net
     note_change $net gained
     note_change $tie_net lost
-    lappend added [list [$net getName] [$best getName] [[$iterm getMTerm] getName]]
+    lappend added [list [$net getName] [$inst getName] [[$iterm getMTerm] getName]]
   }
   if {$index != [llength $nets]} {
-    error "$gate has [llength $nets] inputs and $kind has $index"
+    error "[$inst getName] has $index inputs, not [llength $nets]"
   }
+}
+
+# a net from a place to a gate's place, through spare buffers every repeater_reach or less
+proc repeated {net from to name} {
+  global block dbu repeater_reach repeater used
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil(double($distance) / ($repeater_reach * $dbu))) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    lassign [nearest_spare $repeater [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] inst
+    wire_spare $inst [list $net]
+    set net [odb::dbNet_create $block eco_m1_${name}_$index]
+    $net setSigType SIGNAL
+    [$inst getFirstOutput] connect $net
+    note_change $net new
+    lappend used [list ${name}_$index $repeater [$inst getName] [expr {double([lindex [$inst getLocation] 0]) / $dbu}] \
+      [expr {double([lindex [$inst getLocation] 1]) / $dbu}] -]
+  }
+  return $net
+}
+
+# the gates in order, each on the nearest unused spare of its kind to what it reads, or to the pins
+# that its output takes over
+set gates {}
+set used {}
+set added {}
+foreach {gate kind inputs at} $patch {
+  set nets {}
+  set points {}
+  foreach input $inputs {
+    if {$input eq "tie"} {
+      lappend nets tie
+      continue
+    }
+    if {[string match gate:* $input]} {
+      set source [dict get $gates [string range $input 5 end]]
+      lappend nets [dict get $source net]
+      lappend points [spare_location [dict get $source inst]]
+    } else {
+      set net [source_net $block $input]
+      lappend nets $net
+      lappend points [pin_location [$net getFirstOutput]]
+    }
+  }
+  if {$at eq "output"} {
+    lassign [dict get $outputs [final_output $gate]] cx cy
+  } else {
+    lassign [dict get $homes [final_output $gate]] cx cy
+  }
+  lassign [nearest_spare $kind $cx $cy] best best_distance
+  set place [spare_location $best]
+
+  # inputs from further than the reach, from the patch's own gates or from a tap's driver, go through
+  # repeaters; the data point is reached where it stands
+  set wired {}
+  set index 0
+  set point_index 0
+  foreach input $inputs {
+    set net [lindex $nets $index]
+    if {$input ne "tie"} {
+      if {![string match next:* $input]} {
+        set net [repeated $net [lindex $points $point_index] $place ${gate}_in$index]
+      }
+      incr point_index
+    }
+    lappend wired $net
+    incr index
+  }
+  wire_spare $best $wired
   set output [odb::dbNet_create $block eco_m1_$gate]
   $output setSigType SIGNAL
   [$best getFirstOutput] connect $output

@@ -62,7 +62,9 @@ foreach net [$block getNets] {
 }
 
 # a net that only gained pins keeps its wires: here they are its own special wires, and it is routed from
-# its old pin nearest the new ones, so that it gains a branch alone
+# its driver to the new pins, so that it gains a branch alone. A branch from the nearest load took a second
+# way into a small input pin that the old wire already reached, beside another net's wire, and broke the
+# end-of-line spacing there
 dict for {name kind} $changed {
   if {$kind ne "gained"} {
     continue
@@ -80,7 +82,7 @@ dict for {name kind} $changed {
   set nearest ""
   foreach iterm [$net getITerms] {
     set name_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {$name_pin in $new_pins} {
+    if {$name_pin in $new_pins || ![$iterm isOutputSignal]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -106,5 +108,5 @@ puts "held nets: $held, changed nets: [dict size $changed]"
 
 set_routing_layers -signal M2-M4
 global_route -verbose
-detailed_route -bottom_routing_layer M2 -top_routing_layer M4 -output_drc $build/reports/eco_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer M2 -top_routing_layer M4 -bridge_antennas -output_drc $build/reports/eco_drc.rpt -verbose 1
 write_def $build/changes_routed.def
