@@ -333,7 +333,7 @@ COMPARE_LAYOUTS := build
 COMPARE_INPUTS := req_valid clk req_data[0] clk res_ready clk rst_n clk rst_n aclk scan_in[0] clk s_axi_awaddr[0] aclk s_axi_wvalid aclk
 COMPARE_OUTPUTS := req_ready res_valid res_data[0] res_data[319] s_axi_rdata[0] s_axi_bvalid scan_out[0]
 COMPARE_THROUGH := rst_n req_ready
-COMPARE_LEVELS := $(DESIGN) $(DESIGN)_b0 $(SPEED_GRADES:%=$(DESIGN)_%)
+COMPARE_LEVELS := $(DESIGN) $(DESIGN)_b0 $(SPEED_GRADES:%=$(DESIGN)_%) $(M1_LEVEL)
 .PHONY: check-abstract-fails compare-views $(COMPARE_LEVELS:%=compare-views-%)
 compare-views: $(COMPARE_LEVELS:%=compare-views-%)
 
@@ -371,7 +371,9 @@ PATHS_B0_DEF ?= $(BUILD_B0)/final/$(DESIGN).def
 PATHS_B0_RUN ?= build/signoff/$(DESIGN)_b0
 PATHS_1G2_DEF ?= build/$(DESIGN)_1g2/final/$(DESIGN).def
 PATHS_1G2_RUN ?= build/signoff/$(DESIGN)_1g2
-PATH_STEPPINGS := a0 b0 1g2
+PATHS_M1_DEF ?= $(M1)/final/$(DESIGN).def
+PATHS_M1_RUN ?= build/signoff/$(M1_LEVEL)
+PATH_STEPPINGS := a0 b0 1g2 m1
 PATH_SESSIONS := func_SS_setup shift_SS_setup func_FF_hold shift_FF_hold
 PATH_CATEGORIES ?=
 .PHONY: worst-paths worst-paths-fails
@@ -389,7 +391,8 @@ session_word = $(word $(1),$(subst _, ,$(2)))
 $(foreach session,$(PATH_SESSIONS),\
   $(eval $(call worst_paths_session,a0,A0,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session))))\
   $(eval $(call worst_paths_session,b0,B0,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session))))\
-  $(eval $(call worst_paths_session,1g2,1G2,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session)))))
+  $(eval $(call worst_paths_session,1g2,1G2,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session))))\
+  $(eval $(call worst_paths_session,m1,M1,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session)))))
 
 worst-paths: $(foreach stepping,$(PATH_STEPPINGS),$(foreach session,$(PATH_SESSIONS),$(PATHS)/$(stepping)/$(session)/paths.tsv))
 	python3 scripts/worst_paths.py --dir $(PATHS) --steppings $(PATH_STEPPINGS) --sessions $(PATH_SESSIONS) --hold-buffers shift_FF_hold

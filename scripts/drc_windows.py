@@ -5,7 +5,9 @@ Each ``--only drc --seed N`` run writes one report database (``windowK.lyrdb``) 
 deck read. A window's place is taken from the markers in its report: the median of their polygon points,
 on the grid of the die's windows (``--windows`` of them, as the run's note counts, in columns and rows of
 near-square windows). A window whose report has no marker cannot be placed and is counted apart, never
-dropped. The figures go into the run records; the sign-off command's own DRC verdict is not touched.
+dropped. With --needed, the windows of a list (those that a metal-only change crosses) are sorted into read
+and not read by the draws. The figures go into the run records; the sign-off command's own DRC verdict is
+not touched.
 """
 import argparse
 import math
@@ -35,6 +37,8 @@ def main():
     parser.add_argument("--width", type=float, required=True, help="die width in um")
     parser.add_argument("--height", type=float, required=True, help="die height in um")
     parser.add_argument("--windows", type=int, required=True, help="windows of the die, from the run's note")
+    parser.add_argument("--needed", type=pathlib.Path,
+                        help="windows (column,row a line) that the draws must read, such as those a change crosses")
     parser.add_argument("draws", nargs="+", type=pathlib.Path, help="drc folders of the runs")
     args = parser.parse_args()
 
@@ -59,6 +63,12 @@ def main():
         union |= located
         print(f"{folder}: {len(reports)} windows read, {len(located)} distinct places, {unplaced} with no marker to place them")
     print(f"all draws: {len(union)} distinct windows of {args.windows} ({100.0 * len(union) / args.windows:.1f}%)")
+    if args.needed:
+        needed = [tuple(int(value) for value in line.split(",")) for line in args.needed.read_text().split()]
+        read = [cell for cell in needed if cell in union]
+        unread = [cell for cell in needed if cell not in union]
+        print(f"needed windows read: {len(read)} of {len(needed)}")
+        print("not read: " + (" ".join(f"{column},{row}" for column, row in unread) or "none"))
     return 1 if failed else 0
 
 
