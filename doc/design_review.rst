@@ -8,8 +8,9 @@ test or run that covers it. A bench run is named by its plusargs. Items H1 to
 H3 came later, from reading the constraints, run records and layout pictures
 of the signed-off layouts as the block's receiver would. Items G1 to G4 are
 the speed grade 1.2 GHz's, read from its limits, constraints and sign-off
-run before its release, and items P1 to P5 are those of the plan for its
-power and area recovery, read before the recovery.
+run before its release, items P1 to P5 are those of the plan for its
+power and area recovery, read before the recovery, and items E1 to E7 are
+those of the plan for its spare cells and the metal-only revision 1.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +296,73 @@ power and area recovery, read before the recovery.
      - ``make own-checks GRADE=1g2`` on the layout of ``1g2-recovered``;
        ``make own-checks-fail`` (six bad cases made from the grade's final
        layout), ``doc/layout_checks.rst``
+   * - E1
+     - A spare flop with its clock tied is taken by the stitch as a scan
+       flop whose clock trace finds no port behind the tie cell, and stops
+       the grade's flow; placed after the stitch it is a scan flop on no
+       chain and an unclocked register for the flow's timing check, the
+       early run and sign-off's constraint check. Made dont_touch, it stops
+       the tree builder.
+     - Serious
+     - The spare mix has no flop; revision 1 needs no register.
+     - Run ``1g2-spares``: the flow passes the stitch with 138 groups in
+       place, sign-off's ``constrained``, ``clocks`` and ``structure`` pass,
+       and the chain check finds 12 chains with none mixing clocks (its only
+       failure is the listed chain-end reach)
+   * - E2
+     - The revision planned into the shared AXI4-Lite slave and bench
+       changes the text that A0's synthesis reads, so A0 and B0 would be
+       synthesized again from other sources with no proof of the same
+       netlist, and the synthesis script reads no define to pick a revision.
+     - Serious
+     - ``rtl/``, ``model/``, ``tb/`` and the cases stay as released and the
+       bench stays locked; the revision's changes are ``eco/rtl.patch`` and
+       ``eco/bench.patch``, applied to a copy (``make eco-copy``) that the
+       level ``resolver_1g2_m1`` synthesizes and signs off.
+     - A0 and B0 rebuilt byte for byte after every change of a shared script
+       (DEF ``5b0f2682``, ``d54c9786``); ``signoff lock`` passes; run
+       ``1g2-m1``: bench (12 runs, ``+test=readonly`` among them), gate
+       simulation of the final netlist, ``rtl`` against the patched RTL and
+       ``equiv`` against the revision's synthesis pass
+   * - E3
+     - The AXI4-Lite pins are on M5 and signals route up to M7, so a
+       changed net routed again on M1 to M4 would lose wires and vias that
+       the revision must keep.
+     - Moderate
+     - A net that only gained pins keeps its wires and gains a branch from
+       its driver; a net that loses pins is routed again only where its
+       wires lie on M1 to M4, which the change script checks.
+     - Run ``1g2-m1``: ``frozen`` passes with V4 to M7 held; the GDS differs
+       from the base's on M2 to M4 and V1 to V3 only (``make gds-layers``)
+   * - E4
+     - A tap on a port net leaves the port without its buffer.
+     - Moderate
+     - Taps come from register outputs and port buffer outputs. The read
+       term is the read multiplexer's own select of ``INFO``, a
+       combinational net, because the decode from the port buffers missed
+       setup (listed in the README).
+     - Run ``1g2-m1``: ``electrical`` (port buffers) passes
+   * - E5
+     - A reach measured straight through a memory, which blocks M1 to M4,
+       promises a spare that a metal-only change cannot wire.
+     - Moderate
+     - The spare check measures the reach on a grid that no memory crosses.
+     - ``make check-spare-cells GRADE=1g2``: worst register 26 um, the AXI
+       registers of the west leg at most 11 um; the reach bad case fails
+   * - E6
+     - The revision's configuration with the grade's limits alone would pass
+       a change that adds, moves or resizes cells.
+     - Moderate
+     - ``signoff/resolver_1g2_m1.toml`` sets goals of 0 on cells added,
+       removed, moved and resized.
+     - Run ``1g2-m1``: ``goals`` and ``frozen`` pass
+   * - E7
+     - Repair that resizes or removes a spare, or buffers its tie net, leaves
+       a group that no longer matches its mix, and the spares change the
+       path from ``rst_n`` to ``req_ready`` (+12.1 ps in release 1.2).
+     - Moderate
+     - Spares and tie nets are dont_touch from their creation; the path is
+       recorded again.
+     - ``make check-spare-cells GRADE=1g2`` (138 groups of the mix, every
+       input tied); run ``1g2-spares``: setup +12.1 ps, ``rst_n`` to
+       ``req_ready``

@@ -746,11 +746,20 @@ turned into a write to an unaligned address by setting bit 0 of the address
 that the write decode reads, from the port and from the held address alike,
 so it returns SLVERR and changes nothing while the held address keeps the
 port's value. Among the mapped addresses only ``STATUS`` (bits 5:2 = 0101)
-and ``INFO`` (1000) have bit 5 set, or bits 4 and 2 without bit 3. The read
-data bit 8 gains a term for a read of ``INFO``, decoded next to the address
-buffers and carried by three spare buffers to the read multiplexer, where it
-enters an OR gate ahead of the register. Taps come from register outputs or
-port buffer outputs, never from port nets.
+and ``INFO`` (1000) have bit 5 set, or bits 4 and 2 without bit 3. These taps
+come from the address registers' outputs and the port buffers' outputs, never
+from port nets.
+
+The read data bit 8 gains a term for a read of ``INFO``. Decoded again from the
+address buffers in the west leg, that term had to cross 460 um of M2 to M4 to
+the read multiplexer in the north part, and the path missed setup at SS by 36
+to 68 ps in three placements of the gates and repeaters. The term is therefore
+taken from the multiplexer's own select of ``INFO``, which bit 4 (the walker
+count, 16) already reads: a search of the read data's cones by simulation
+finds the nets that carry it or its complement, and the change NANDs the
+complement, through two spare buffers, with the complement of the old data at
+the multiplexer's last OR gate. This tap is a combinational net of the base,
+not a register or port buffer output, and is listed as such.
 
 Only wires and vias of M1 to M4 (V1 to V3) change. V4 and above, with the
 AXI4-Lite pins and clock trunks on M5 and the memory buses on M6 and M7,
