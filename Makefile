@@ -169,7 +169,7 @@ revisions:
 # revision's sign-off extraction, and its GDS against the base's layer by layer
 own-checks-m1:
 	@status=0; \
-	  $(MAKE) --no-print-directory own-checks GRADE=1g2 BUILD=$(M1) RTL="$(M1_RTL)" FINAL_DEF=$(M1)/final/$(DESIGN).def \
+	  $(MAKE) --no-print-directory own-checks GRADE=1g2 RTL="$(M1_RTL)" FINAL_DEF=$(M1)/final/$(DESIGN).def \
 	    FINAL_NETLIST=$(M1)/final/$(DESIGN).v CHECKS=build/checks_1g2_m1 \
 	    SLEW_SPEF_DIR=build/signoff/$(M1_LEVEL)/parasitics || status=1; \
 	  $(MAKE) --no-print-directory gds-layers || status=1; \

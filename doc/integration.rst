@@ -318,9 +318,10 @@ empty build folder::
 
    make signoff
 
-builds synthesis, the A0 layout, the B0 change, the speed grade's layout and
-the views of all three, runs the sign-off command on the three
-configurations and runs the project's own checks on the three layouts. The stages are deterministic at the
+builds synthesis, the A0 layout, the B0 change, the speed grade's layout,
+its metal-only revision 1 and the views of all four, runs the sign-off
+command on the four configurations and runs the project's own checks on the
+four layouts. The stages are deterministic at the
 pinned thread count, so a rebuild gives the same DEF and netlist, byte for
 byte. The results lie in these places:
 
@@ -331,25 +332,30 @@ byte. The results lie in these places:
      - A0
      - B0
      - Speed grade 1.2 GHz
+     - Speed grade, revision 1
    * - Routed database, DEF, GDS, netlist
      - ``build/resolver/final/``
      - ``build/resolver_b0/final/``
      - ``build/resolver_1g2/final/``
+     - ``build/resolver_1g2_m1/final/``
    * - LEF, Liberty at SS, TT and FF, SPEF, SDC by mode
      - ``build/resolver/views/``
      - ``build/resolver_b0/views/``
      - ``build/resolver_1g2/views/``
+     - ``build/resolver_1g2_m1/views/``
    * - Sign-off reports
      - ``build/signoff/resolver/``
      - ``build/signoff/resolver_b0/``
      - ``build/signoff/resolver_1g2/``
+     - ``build/signoff/resolver_1g2_m1/``
    * - Own checks
      - ``build/checks/``
      - ``build/checks_b0/``
      - ``build/checks_1g2/``
+     - ``build/checks_1g2_m1/``
 
 Each release builds its own speed grade layout, while A0 and B0 are the same
-in all three. A checkout of the release commit gives these final DEFs:
+in all of them. A checkout of the release commit gives these final DEFs:
 
 .. list-table::
    :header-rows: 1
@@ -370,12 +376,28 @@ in all three. A checkout of the release commit gives these final DEFs:
      - ``d54c9786``
      - ``78b9757d``, as laid out first
    * - 1.2
-     - the commit named in ``runs/release-1.2.rst``
+     - ``d873d23``
      - ``5b0f2682``
      - ``d54c9786``
      - ``8e45bf2c``, recovered for power and area
+   * - 1.3
+     - the commit named in ``runs/release-1.3.rst``
+     - ``5b0f2682``
+     - ``d54c9786``
+     - ``f74b8753``, with spare cells (register map revision 0), and
+       ``82115e40``, its metal-only revision 1 (register map revision 1)
+
+Software tells the two register maps apart by ``INFO`` bits [11:8]: 0 in
+A0, B0 and the speed grade's base, 1 in revision 1, where a write to
+``STATUS`` or ``INFO`` returns SLVERR (interface description, section
+Revisions of the register map). Revision 1 differs from the base in the
+masks of M2, M3, M4, V1, V2 and V3 only; its abstract and pins are the
+base's, and its Liberty views differ in the timing of the changed paths.
 
 The B0 change is ``flow/eco_b0.tcl``, run by ``make eco``, and ``make
-check-eco`` prints its counts against A0. ``signoff run
-signoff/resolver.toml --release`` and the same for ``resolver_b0`` and
-``resolver_1g2`` then apply the release bars to the built layouts.
+check-eco`` prints its counts against A0. Revision 1 is ``flow/eco_m1.tcl``
+with its routing and read-back stages, run by ``make eco-m1`` on the base's
+routed database, with the RTL and test changes applied to a copy by ``make
+eco-copy``. ``signoff run signoff/resolver.toml --release`` and the same for
+``resolver_b0``, ``resolver_1g2`` and ``resolver_1g2_m1`` then apply the
+release bars to the built layouts.
