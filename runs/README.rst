@@ -597,3 +597,87 @@ that the own checks and worst-path sessions read is linked as
      - 0
      - 52,895 (A0), 52,899 (B0), 53,097 (speed grade)
      - release-1.2.rst
+   * - ``1g2-spares`` (first try)
+     - layout of the spare-cell flow before ``183f681`` (final DEF SHA-256
+       ``2fd8873d``), aclk held back, no own margin for ``scan_en``
+     - whole sign-off with ``--record``: FAIL on hold in shift mode at FF
+       (-11.6 ps, ``scan_en`` to ``u_update.u_axi_slave.r_valid/SE``, 7 ends);
+       the other 27 checks passed
+     - +12.1
+     - 0
+     - -11.6, FF, shift
+     - 0
+     - 0
+     - 53,301
+     - 1g2-spares.rst
+   * - ``1g2-spares``
+     - ``183f681`` (final DEF SHA-256 ``f74b8753``)
+     - whole sign-off with ``--record``: SIGNOFF PASS (28 checks)
+     - +12.1
+     - 0
+     - +33.2, +16.0, +9.1 (SS, TT, FF)
+     - 0
+     - 0
+     - 53,301
+     - 1g2-spares.rst, excerpt ``1g2-spares.txt``
+   * - ``1g2-m1`` (first try)
+     - revision 1 with 22 spare gates, the ``INFO`` read decoded from the
+       address buffers, three repeaters
+     - whole sign-off with ``--record``, stopped after gate simulation since
+       the layout was rebuilt under it: electrical FAIL (16 pins at SS, up to
+       190 ps); lock to mutants, frozen, slack and equivalence passed
+     - +12.1
+     - 0
+     - not read
+     - 0
+     - not read
+     - 53,301
+     - 1g2-m1.rst, section The attempts before
+   * - ``m1-probe`` (three placements)
+     - revision 1 with the read term decoded from the address buffers
+     - ``--only electrical,slack``: setup at SS -68.5, -35.8 and -36.5 ps
+       (``s_axi_araddr`` to ``s_axi_rdata[8]``), transition up to 170 ps
+     - -68.5 to -35.8
+     - not read
+     - not read
+     - not read
+     - not read
+     - 53,301
+     - 1g2-m1.rst, section The attempts before
+   * - ``1g2-m1``
+     - ``cf73e3d`` on the base of ``183f681`` (final DEF SHA-256
+       ``82115e40``)
+     - whole sign-off with ``--record``: SIGNOFF PASS (29 checks), frozen and
+       the goals of 0 cells added, removed, moved and resized included
+     - +3.2
+     - 0
+     - +31.3, +16.9, +9.1 (SS, TT, FF)
+     - 0
+     - 0
+     - 53,301
+     - 1g2-m1.rst, excerpt ``1g2-m1.txt``
+   * - ``worst-paths`` (release 1.3)
+     - layouts of ``96f54a4`` (A0, B0), ``183f681`` (base) and ``cf73e3d``
+       (revision 1), with the extractions of ``resolver``, ``resolver_b0``,
+       ``1g2-spares`` and ``1g2-m1``
+     - worst path of each kind on four layouts, hold buffers by kind of end
+     - +20.5 (A0, B0), +12.1 (base), +3.2 (revision 1)
+     - not read
+     - +4.8 (A0), +0.7 (B0), +9.1 (base and revision 1), FF
+     - not read
+     - not read
+     - 52,895 (A0), 52,899 (B0), 53,301 (base and revision 1)
+     - worst-paths.rst, section Release 1.3; excerpt ``worst-paths-1.3.txt``
+   * - ``own-checks-1g2s``
+     - layouts of ``183f681`` (base) and ``cf73e3d`` (revision 1), scripts of
+       ``b409db7``
+     - own checks at the grade's targets on both: all pass but the chain
+       ends (78 to 383 um from their pins); the spare-cell check and, on the
+       revision, the GDS layer comparison pass
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 53,301
+     - 1g2-spares.rst, 1g2-m1.rst, excerpt ``own-checks-1g2s.txt``

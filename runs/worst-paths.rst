@@ -482,3 +482,67 @@ scan inputs and the crossings take the growth against A0: the 10 ps hold
 uncertainty raises every scan stitch's target, and the 30 ps between the
 clocks every crossing's. 2,829 of the 2,975 padded scan inputs are launched
 from behind another clock gate.
+
+Release 1.3
+-----------
+
+``make -j2 worst-paths THREADS=2`` on the four layouts of release 1.3: A0
+and B0 with the extraction of runs ``resolver`` and ``resolver_b0`` (the same
+DEFs as above), the grade's base with spare cells (final DEF ``f74b8753``,
+run ``1g2-spares``) and its revision 1 (``82115e40``, run ``1g2-m1``) gave
+exit 0 with 224 paths; the whole table is
+``runs/excerpts/worst-paths-1.3.txt``. Slack in ps, cells on the data path:
+
+.. list-table:: Speed grade 1.2 GHz, release 1.3, func mode
+   :header-rows: 1
+
+   * - Kind
+     - Base, setup at SS
+     - Revision 1, setup at SS
+     - Base, hold at FF
+     - Revision 1, hold at FF
+   * - walker_to_bank
+     - +39.3 (21)
+     - +39.3 (21)
+     - +43.9 (4)
+     - +43.9 (4)
+   * - aclk_to_clk
+     - +31.5 (19)
+     - +31.5 (19)
+     - +37.5 (6)
+     - +37.5 (6)
+   * - clk_to_aclk
+     - +260.6 (10)
+     - +260.6 (10)
+     - +30.3 (6)
+     - +30.4 (6)
+   * - memory_inputs
+     - +78.8 (15)
+     - +78.7 (15)
+     - +9.1 (2)
+     - +9.1 (2)
+   * - input_to_register
+     - +74.8 (13)
+     - +3.2 (18)
+     - +9.3 (4)
+     - +10.3 (3)
+   * - input_to_output
+     - +12.1 (3)
+     - +12.1 (3)
+     - +17.8 (3)
+     - +17.8 (3)
+   * - scan_output
+     - +98.4 (11)
+     - +100.2 (11)
+     - +74.3 (4)
+     - +73.3 (4)
+
+The tightest path inside the block is ``aclk`` to ``clk`` at +31.5 ps, and
+the worst crossing hold at FF is ``clk`` to ``aclk`` at +30.3 ps (base) and
++30.4 ps (revision 1), both after 30 ps of uncertainty; with ``aclk`` held
+back to ``clk`` the ``aclk`` to ``clk`` hold rose from +27.8 to +37.5 ps.
+Revision 1 changes one kind alone: ``input_to_register`` is its read path
+from ``s_axi_araddr[0]`` to ``s_axi_rdata[8]``, +3.2 ps, the revision's
+worst setup. The 2,697 hold buffers of the base and of revision 1 serve 711
+scan inputs, 675 memory pins, 789 crossings and 522 other ends (release 1.2:
+647, 418, 352 and 441).
