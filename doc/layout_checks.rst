@@ -56,11 +56,23 @@ time-out, and a simulation passes only on its closing pass line.
        included, and the views' abstract against the final DEF
      - DEF, LEF, layout settings, abstract
      - 44% to 50%
+   * - ``check-spare-cells``
+     - Spare cells by kind, their share of the cell area, every spare input
+       on its tie net or a signal, and the reach of every register (flops
+       and clock gates) to the nearest group on a 1 um grid that no memory
+       crosses; a level without ``spare_pitch`` has none
+     - DEF, LEF, layout settings
+     - 1% to 2%, 40 um (speed grade)
    * - ``check-eco``
      - Cells added, moved, resized and swapped by the B0 change, with grid,
        macros, taps, pins and outline unchanged
      - A0 and B0 DEF
      - 4% added, 2% moved
+   * - ``gds-layers``
+     - Revision 1's GDS against the base's, layer by layer (XOR in deep
+       mode) with the kit's layer names, and the top cell's instances
+     - both GDS files
+     - only M1 to M4 and V1 to V3 may differ
 
 ``make own-checks-b0`` runs the same checks on the B0 layout, with B0's
 constraints, and then ``check-eco``. Its results are in ``build/checks_b0``.
@@ -68,7 +80,10 @@ constraints, and then ``check-eco``. Its results are in ``build/checks_b0``.
 on the speed grade's layout in ``build/resolver_1g2``, with the grade's
 constraints and its sign-off run's extraction, into ``build/checks_1g2``;
 ``make signoff`` runs it after the steppings' checks. The grade has no
-change counts. The limits are the same for all three layouts, 80 ps of clock
+change counts. ``make own-checks-m1`` runs the grade's checks on revision 1
+(``build/resolver_1g2_m1``), with the patched copy's RTL for the reset run,
+the base's stitch record and the revision's sign-off extraction, into
+``build/checks_1g2_m1``, and then ``gds-layers``. The limits are the same for all three layouts, 80 ps of clock
 slew included, except for the targets that the grade's settings add to the
 cell mix and scan chain checks.
 

@@ -128,7 +128,9 @@ The runs below are the entries of the testbench's plusargs list. The times
 are the processor seconds of the Verilator build on the RTL, about 1.3 s for
 all eleven runs. The sign-off's bench check, which also builds the testbench,
 took from 29 s to 54 s of wall time as the load of the machine changed, nearly
-all of it in the Verilator build.
+all of it in the Verilator build. Revision 1's bench is a patch to a copy of
+the bench, model and cases (``eco/bench.patch``): it runs the same eleven runs
+with revision 1's responses and ``INFO`` value, and adds ``readonly``.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +259,19 @@ all of it in the Verilator build.
      -
      - 870
      - 0.01
+   * - ``readonly`` (revision 1 only)
+     - Writes to ``STATUS`` and ``INFO`` with each of the 16 strobe patterns,
+       back to back between mapped writes with the opposite strobes, with the
+       beats together, address first and data first, while lookups run;
+       four responses held with read-only writes in every position; the
+       command queue full when such a write is offered. Every response is
+       checked in order (SLVERR for the read-only writes), ``INFO`` reads
+       ``{20'd0, 4'd1, walkers}``, and the registers are read back to show
+       that nothing changed. Its cases are written by the patched reference
+       model in the revision's copy; on revision 0's RTL the run fails.
+     - E2
+     - 5240
+     - 0.08
    * - ``priority``
      - The order in which a bank serves a member read and a first-level group
        read that meet there, for every ordered pair of walkers that the
