@@ -774,9 +774,11 @@ Limits
 
 The specification's limits are in the sign-off configuration's limits files,
 one for the steppings and one for the speed grade: the levels ``resolver``
-and ``resolver_1g2``, the clocks ``clk`` and ``aclk``, the modes ``func``
+and ``resolver_1g2`` (whose revision 1, ``resolver_1g2_m1``, includes the
+grade's file unchanged), the clocks ``clk`` and ``aclk``, the modes ``func``
 and ``shift``, the port prefixes ``req_``, ``res_``, ``s_axi_`` and
 ``scan_``, and the bench figures named under Throughput. What the sign-off
 command does not measure (utilization of the L, clock slew at every pin, SLVT
-share, hold-buffer share, scan chains and ECO counts) is measured by the
-project's own scripts.
+share, hold-buffer share, scan chains, ECO counts, the spare cells' reach and
+share, and the GDS layers that a metal-only revision changes) is measured by
+the project's own scripts.
