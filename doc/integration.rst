@@ -216,6 +216,20 @@ within 1.1 ps of the sign-off's. Release 1.1's layout of ``9ff62fc`` had
 given hold times up to 6.0 ps and one setup time 0.4 ps shorter than the
 sign-off's (run ``compare-views-1g2``).
 
+Release 1.3's base with spare cells (``183f681``, run ``1g2-spares``) and its
+revision 1 (``cf73e3d``, run ``1g2-m1``) were compared the same way (run
+``compare-views-13``, ``make compare-views-resolver_1g2
+compare-views-resolver_1g2_m1``). The sessions gave the sign-off's worst
+slacks (setup +12.1 and +3.2 ps, hold +33.2 and +31.3 ps at SS in functional
+mode). Against the sign-off's derated timing the input hold times of both
+are 0.1 to 10.8 ps shorter, so the chip's margins at the grade's inputs must
+cover 10.8 ps of hold besides their own, and the input setup times 0.1 ps
+shorter (base) to 10.4 ps longer. Clock-to-output, port-to-port and clock
+tree arcs lie within 2.2 ps of the flat timing on their own SPEF. The SPEF
+views hold all 65,344 (base) and 65,356 (revision 1, its 12 new nets) signal
+nets of two pins or more and the netlists' 64,411 instances, with 6.7% more
+capacitance than the sign-off's in total and 14.5% at the median net.
+
 Memories' typical timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -681,3 +681,16 @@ that the own checks and worst-path sessions read is linked as
      - not read
      - 53,301
      - 1g2-spares.rst, 1g2-m1.rst, excerpt ``own-checks-1g2s.txt``
+   * - ``compare-views-13``
+     - views and layouts of ``183f681`` (base) and ``cf73e3d`` (revision 1)
+     - each view of both against its layout and its whole run (``1g2-spares``,
+       ``1g2-m1``): input hold times 0.1 to 10.8 ps shorter than the
+       sign-off's derated ones, every SPEF net and instance present
+     - +12.1, +3.2
+     - not read
+     - +33.2, +31.3, SS
+     - not read
+     - not read
+     - 53,301
+     - integration notes, section Comparison of the views; excerpt
+       ``compare-views-13.txt``
