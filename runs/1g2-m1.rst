@@ -262,6 +262,7 @@ The added and removed shapes cross 24 of the die's 1,598 DRC windows (47 x
 29,17 29,18 29,19 29,20 30,20 31,20 32,20 33,20 33,21 33,22 33,23.
 
 The whole run's draw (320 windows, 300 placed by their markers,
-``scripts/drc_windows.py --needed``) read 19 of them, all passing; not read
-there: 1,0 30,20 32,20 33,20 33,21. Further draws on the revision follow in
-``runs/drc-draws.rst``.
+``scripts/drc_windows.py --needed``) read 19 of them, all passing. A further
+draw (seed 2) was stopped so that the release runs had the machine, so the
+windows 1,0 30,20 32,20 33,20 and 33,21 were never read on the revision
+(``runs/drc-draws.rst``, section Release 1.3).

@@ -694,3 +694,14 @@ that the own checks and worst-path sessions read is linked as
      - 53,301
      - integration notes, section Comparison of the views; excerpt
        ``compare-views-13.txt``
+   * - ``drc-draws`` (release 1.3): ``drc-1g2s-seed2`` and ``3``
+     - layout of ``183f681`` (base with spare cells)
+     - two further DRC draws on the base, each PASS; seeds 4 and 5 on the
+       base and seed 2 on revision 1 stopped for the release runs
+     - not read
+     - not read
+     - not read
+     - not read
+     - none beyond a stock block's
+     - 53,301
+     - drc-draws.rst, section Release 1.3

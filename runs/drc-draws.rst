@@ -71,3 +71,55 @@ than independent uniform draws would (two draws of 320 would share about 64
 windows; seeds 2 and 3 on A0 shared 172 of their placed windows), so more
 seeds add fewer new windows each. No run has read every window, and the DRC
 result covers a sample of the die.
+
+Release 1.3
+-----------
+
+The speed grade's base with spare cells (``183f681``, final DEF SHA-256
+``f74b8753``) was drawn twice more besides its whole run ``1g2-spares``, with
+seeds 2 and 3 (``--only drc --seed N -j 2 --out
+build/signoff/drc-1g2s-seedN``), both while other runs shared the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Draw
+     - Verdict
+     - Windows read
+     - Placed, distinct
+     - Time
+   * - Base with spare cells
+     - whole run ``1g2-spares``
+     - PASS, no marker beyond a stock block's
+     - 320
+     - 300
+     - in the whole run
+   * - Base with spare cells
+     - seeds 2, 3
+     - PASS in each, no marker beyond a stock block's
+     - 320 each
+     - 294, 290
+     - 4,159 and 3,918 s, two cores each
+   * - Revision 1
+     - whole run ``1g2-m1``
+     - PASS, no marker beyond a stock block's
+     - 320
+     - 300
+     - in the whole run
+
+Over its three draws the base had at least 492 distinct windows read of
+1,598 (30.8%). Seeds 4 and 5 on the base, and seed 2 on revision 1, were
+started and stopped after about 150 and 120 windows so that the release
+runs had the machine; a stopped run gives no verdict, and its windows are not
+counted. The base therefore has two further draws, not the four that A0 and
+B0 have.
+
+Revision 1's changed wires cross 24 windows (``scripts/eco_wires.py
+--windows 1598``, ``runs/1g2-m1.rst``). Its one draw, that of its whole run,
+read 19 of them with no marker beyond a stock block's (``scripts/drc_windows.py
+--needed``); the windows 1,0 30,20 32,20 33,20 and 33,21 (column, row of
+about 10 um from the south-west corner) were never read on the revision.
+Over the base's three draws, which use the same seeds and read the base's
+shapes there, 20 of the 24 were read. The draws of one seed read the same
+windows on both layouts (19 of the same 24 in the whole runs of both).
