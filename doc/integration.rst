@@ -395,7 +395,7 @@ in all of them. A checkout of the release commit gives these final DEFs:
      - ``d54c9786``
      - ``8e45bf2c``, recovered for power and area
    * - 1.3
-     - the commit named in ``runs/release-1.3.rst``
+     - ``51f1065``
      - ``5b0f2682``
      - ``d54c9786``
      - ``f74b8753``, with spare cells (register map revision 0), and

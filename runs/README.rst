@@ -705,3 +705,16 @@ that the own checks and worst-path sessions read is linked as
      - none beyond a stock block's
      - 53,301
      - drc-draws.rst, section Release 1.3
+   * - ``release-1.3``
+     - ``51f1065``, clean clone inside the project's folder, empty build
+       folder and HOME
+     - make signoff (four levels and their own checks; exit 2 on the grade's
+       chain ends alone), then the four release runs: SIGNOFF PASS each,
+       lock compared
+     - +20.5 (A0, B0), +12.1 (base), +3.2 (revision 1)
+     - 0
+     - +4.8 (A0), +0.7 (B0), +9.1 (base and revision 1), FF
+     - 0
+     - 0
+     - 52,895 (A0), 52,899 (B0), 53,301 (base and revision 1)
+     - release-1.3.rst, excerpts ``release-1.3-*.txt``
