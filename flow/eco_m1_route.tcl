@@ -72,37 +72,19 @@ dict for {name kind} $changed {
   set net [$block findNet $name]
   special_wires $net
   set new_pins [dict get $added $name]
-  set cx 0.0
-  set cy 0.0
-  foreach pin $new_pins {
-    lassign [[$block findITerm $pin] getAvgXY] found x y
-    set cx [expr {$cx + double($x) / [llength $new_pins]}]
-    set cy [expr {$cy + double($y) / [llength $new_pins]}]
-  }
-  set nearest ""
-  foreach iterm [$net getITerms] {
-    set name_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {$name_pin in $new_pins || ![$iterm isOutputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $iterm
-      set nearest_distance $distance
-    }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "$name has no cell driver to branch from"
   }
   foreach iterm [$net getITerms] {
-    set name_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {$iterm ne $nearest && $name_pin ni $new_pins} {
+    if {$iterm ne $driver && "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $new_pins} {
       $iterm disconnect
     }
   }
   foreach bterm [$net getBTerms] {
     $bterm disconnect
   }
-  puts [format "%s branches from %s/%s, %.1f um from its new pins" $name [[$nearest getInst] getName] \
-    [[$nearest getMTerm] getName] [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
+  puts "$name branches from [[$driver getInst] getName]/[[$driver getMTerm] getName]"
 }
 puts "held nets: $held, changed nets: [dict size $changed]"
 
