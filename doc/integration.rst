@@ -54,11 +54,10 @@ by a register placed near the pin.
 Steppings and views
 -------------------
 
-Both steppings are delivered, A0 and B0, each as a routed database, DEF,
-GDS and netlist under ``final/`` of its build folder (``build/resolver`` and
-``build/resolver_b0``). ``make views`` writes the hand-off views beside them,
-under ``views/``. The two steppings have the same ports, pin places, outline
-and clock tree, and their views differ only in timing.
+``make views`` writes the hand-off views of A0 and B0 beside their final
+layouts, under ``views/`` of each build folder (section Hand-off). The two
+steppings have the same ports, pin places, outline and clock tree, and their
+views differ only in timing.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -322,6 +321,79 @@ most 20 ps, as for the steppings. Shift mode is the steppings'.
 signoff`` runs) writes its views into ``build/resolver_1g2/views/``, the same
 files as for the steppings, from the grade's constraints.
 
+Hand-off
+--------
+
+Release 1.3 hands over four layouts: A0, B0, the speed grade's base with
+spare cells and its revision 1 of the register map. The RTL and testbench
+(``rtl/``, ``tb/`` and ``tests/cases``) are committed and shared by all
+four, and revision 1 changes them by patches. ``make signoff`` on a checkout
+of the release commit builds every other item below from an empty build
+folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B0
+     - Speed grade 1.2 GHz, base with spare cells
+     - Speed grade, revision 1
+   * - Routed database, DEF, GDS, netlist (``resolver.odb``, ``.def``,
+       ``.gds``, ``.v``)
+     - ``build/resolver/final/``
+     - ``build/resolver_b0/final/``
+     - ``build/resolver_1g2/final/``
+     - ``build/resolver_1g2_m1/final/``
+   * - LEF, Liberty at SS, TT and FF, SPEF, SDC by mode
+     - ``build/resolver/views/``
+     - ``build/resolver_b0/views/``
+     - ``build/resolver_1g2/views/``
+     - ``build/resolver_1g2_m1/views/`` (``make revisions``)
+   * - Sign-off reports
+     - ``build/signoff/resolver/``
+     - ``build/signoff/resolver_b0/``
+     - ``build/signoff/resolver_1g2/``
+     - ``build/signoff/resolver_1g2_m1/``
+   * - Own checks
+     - ``build/checks/`` (``make own-checks``)
+     - ``build/checks_b0/`` (``make own-checks-b0``)
+     - ``build/checks_1g2/`` (``make own-checks GRADE=1g2``)
+     - ``build/checks_1g2_m1/`` (``make own-checks-m1``)
+   * - Constraints by mode (committed)
+     - ``constraints/func.sdc``, ``shift.sdc``
+     - ``constraints/b0/``
+     - ``constraints/1g2/``
+     - the base's
+   * - Change scripts and the grade's settings (committed)
+     - none
+     - ``flow/eco_b0.tcl`` (``make eco``)
+     - ``flow/grade_1g2.tcl`` and ``designs/resolver_1g2.json``, which
+       ``make designs`` generates from ``design.json``
+     - ``flow/eco_m1.tcl``, ``eco_m1_route.tcl`` and ``eco_m1_final.tcl``
+       (``make eco-m1``)
+   * - RTL and test changes (committed)
+     - none
+     - none
+     - none
+     - ``eco/rtl.patch`` and ``eco/bench.patch``, applied by ``make
+       eco-copy`` to ``build/resolver_1g2_m1/copy``
+
+The B0 change runs on A0's routed database, and ``make check-eco`` prints its
+counts against A0. ``make own-checks-b0`` gives B0's hold-buffer share in its
+cell mix check (2.78% of the cell area). Revision 1 runs with its routing and
+read-back stages on the base's routed database. It uses 12 spare gates and
+changes 28 nets, which are listed in ``build/resolver_1g2_m1/spares_used.txt``
+and ``changed_nets.txt``. ``make gds-layers`` compares its GDS with the
+base's layer by layer.
+
+Software tells the two register maps apart by ``INFO`` bits [11:8]: 0 in
+A0, B0 and the speed grade's base, 1 in revision 1, where a write to
+``STATUS`` or ``INFO`` returns SLVERR (interface description, section
+Revisions of the register map). Revision 1 differs from the base in the
+masks of M2, M3, M4, V1, V2 and V3 only. Its abstract and pins are the
+base's, and its Liberty views differ in the timing of the changed paths.
+
 Rebuilding the release
 ----------------------
 
@@ -335,41 +407,25 @@ empty build folder::
 builds synthesis, the A0 layout, the B0 change, the speed grade's layout,
 its metal-only revision 1 and the views of all four, runs the sign-off
 command on the four configurations and runs the project's own checks on the
-four layouts. The stages are deterministic at the
-pinned thread count, so a rebuild gives the same DEF and netlist, byte for
-byte. The results lie in these places:
+four layouts. The stages are deterministic at the pinned thread count, so a
+rebuild gives the same DEF and netlist, byte for byte. Each release builds
+its own speed grade layout, while A0 and B0 are the same in all of them
+(section Releases gives the final DEFs). ``signoff run
+signoff/resolver.toml --release`` and the same for ``resolver_b0``,
+``resolver_1g2`` and ``resolver_1g2_m1`` then apply the release bars to the
+built layouts.
 
-.. list-table::
-   :header-rows: 1
+Releases
+--------
 
-   * - Item
-     - A0
-     - B0
-     - Speed grade 1.2 GHz
-     - Speed grade, revision 1
-   * - Routed database, DEF, GDS, netlist
-     - ``build/resolver/final/``
-     - ``build/resolver_b0/final/``
-     - ``build/resolver_1g2/final/``
-     - ``build/resolver_1g2_m1/final/``
-   * - LEF, Liberty at SS, TT and FF, SPEF, SDC by mode
-     - ``build/resolver/views/``
-     - ``build/resolver_b0/views/``
-     - ``build/resolver_1g2/views/``
-     - ``build/resolver_1g2_m1/views/``
-   * - Sign-off reports
-     - ``build/signoff/resolver/``
-     - ``build/signoff/resolver_b0/``
-     - ``build/signoff/resolver_1g2/``
-     - ``build/signoff/resolver_1g2_m1/``
-   * - Own checks
-     - ``build/checks/``
-     - ``build/checks_b0/``
-     - ``build/checks_1g2/``
-     - ``build/checks_1g2_m1/``
+The RTL was frozen at commit ``8a23ea5``, the last commit that changed
+``rtl/``. The whole sign-off of ``3d19610`` passed the testbench, gate-level
+simulation, coverage, mutants, equivalence and the RTL comparison on it, and
+the outline (468 x 337 um) was set from its placement. Since the freeze an
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit message, and coverage is part of CI.
 
-Each release builds its own speed grade layout, while A0 and B0 are the same
-in all of them. A checkout of the release commit gives these final DEFs:
+A checkout of each release commit gives these final DEFs (SHA-256):
 
 .. list-table::
    :header-rows: 1
@@ -379,39 +435,127 @@ in all of them. A checkout of the release commit gives these final DEFs:
      - A0
      - B0
      - Speed grade 1.2 GHz
+     - Release run
    * - 1.0
      - ``25e398d``
      - ``5b0f2682``
      - ``d54c9786``
      - none
+     - ``release-1.0``
    * - 1.1
      - ``c2e174c``
      - ``5b0f2682``
      - ``d54c9786``
      - ``78b9757d``, as laid out first
+     - ``release-1.1``
    * - 1.2
      - ``d873d23``
      - ``5b0f2682``
      - ``d54c9786``
      - ``8e45bf2c``, recovered for power and area
+     - ``release-1.2``
    * - 1.3
      - ``51f1065``
      - ``5b0f2682``
      - ``d54c9786``
      - ``f74b8753``, with spare cells (register map revision 0), and
        ``82115e40``, its metal-only revision 1 (register map revision 1)
+     - ``release-1.3``
 
-Software tells the two register maps apart by ``INFO`` bits [11:8]: 0 in
-A0, B0 and the speed grade's base, 1 in revision 1, where a write to
-``STATUS`` or ``INFO`` returns SLVERR (interface description, section
-Revisions of the register map). Revision 1 differs from the base in the
-masks of M2, M3, M4, V1, V2 and V3 only; its abstract and pins are the
-base's, and its Liberty views differ in the timing of the changed paths.
+Release 1.3
+~~~~~~~~~~~
 
-The B0 change is ``flow/eco_b0.tcl``, run by ``make eco``, and ``make
-check-eco`` prints its counts against A0. Revision 1 is ``flow/eco_m1.tcl``
-with its routing and read-back stages, run by ``make eco-m1`` on the base's
-routed database, with the RTL and test changes applied to a copy by ``make
-eco-copy``. ``signoff run signoff/resolver.toml --release`` and the same for
-``resolver_b0``, ``resolver_1g2`` and ``resolver_1g2_m1`` then apply the
-release bars to the built layouts.
+Release 1.3 (commit ``51f1065``, run ``release-1.3``) hands over A0 and B0
+as release 1.0 did, the speed grade's base with spare cells and its revision
+1 of the register map. The base carries
+138 groups of one mix of LVT gates with no flop (1,518 cells, 132.8 um2,
+1.44% of the cell area). They are created after global placement and held
+out of repair, and a group lies within 26 um of every register on paths
+that cross no memory. An own check with two bad cases holds them to those
+targets. The base meets every figure of release 1.2 and its recovery
+targets, for which the grade's trees hold ``aclk`` back to ``clk`` again and
+give the ``scan_en`` ends a hold margin of their own.
+
+Revision 1 is given as patches to a copy of the RTL and testbench. A
+testbench run fails on revision 0, and the testbench, coverage and mutants
+pass on revision 1. The metal-only change rewires 12 spare gates and 28 nets
+on M2 to M4 and V1 to V3. No cell is added, removed, moved or resized, and
+every layer from V4 up is the base's.
+
+The base (final DEF ``f74b8753``) and revision 1 (``82115e40``) each gave
+``SIGNOFF PASS`` in a whole run with the grade's locked limits (runs
+``1g2-spares`` and ``1g2-m1``, the latter with its frozen table and goals).
+Every own check passes on both but the grade's chain ends. A0 and B0 were
+rebuilt byte for byte after every change of a shared script, and review
+items E1 to E7 were closed (design review).
+
+On a clean clone of ``51f1065`` inside the project's folder, with an empty
+build folder and an empty HOME, ``make signoff`` rebuilt all four layouts
+byte for byte (final DEFs ``5b0f2682``, ``d54c9786``, ``f74b8753`` and
+``82115e40``). It gave ``SIGNOFF PASS`` for the four levels and passed every
+own check but the grade's chain ends. The release runs gave ``SIGNOFF PASS``
+for ``resolver`` (29 checks), ``resolver_b0`` (30), ``resolver_1g2`` (29) and
+``resolver_1g2_m1`` (30), the lock included (run ``release-1.3``).
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 (commit ``d873d23``, run ``release-1.2``) handed over the speed
+grade's layout recovered for power and area (final DEF ``8e45bf2c``, run
+``1g2-recovered``), which a checkout of that commit still builds. The
+grade's power and area were first divided by group of cells (run
+``1g2-power``, ``make power-groups``). Chains stitched by clock gate, a tree
+built without the data paths and the flow's own threshold recovery followed,
+all under the grade's settings (commits ``90abdfd`` to ``e2ab5b5``). Every
+deciding run is recorded, failed ones too (record 1g2-recovery). Run
+``1g2-recovered`` met every recovery target but the chain ends, with
+``SIGNOFF PASS``. The own checks hold the grade to those targets under its
+settings only, each with a bad case (``make own-checks-fail``), and passed
+but for the chain ends (run ``own-checks-1g2r``).
+
+A0 and B0 were rebuilt byte for byte after each change of a shared script.
+The worst paths of the three layouts were read again (run ``worst-paths``),
+and the grade's pictures and views were built and compared again (run
+``compare-views-1g2r``). The sign-off folders of release 1.1's two runs
+that wrote under other names are given in the table of runs (Runs), and the
+lack of spare cells is written in the specification, section Power and area
+recovery.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 (commit ``c2e174c``, run ``release-1.1``) handed over A0, B0 and
+the speed grade's first layout (final DEF ``78b9757d``, run ``1g2-whole``),
+which a checkout of that commit still builds. The grade was laid out from
+the frozen RTL by the same flow, with its own constraints written from the
+released files, its own description and one setting of its own. Run
+``1g2-whole`` on the layout of ``9ff62fc`` gave ``SIGNOFF PASS``, and the
+grade's own checks passed in run ``release-1.1``. Its records, worst paths
+(run ``worst-paths``), pictures, views and their comparison (run
+``compare-views-1g2``) are all on the layout of ``9ff62fc``.
+
+Release 1.1's flow rebuilt release 1.0's layouts byte for byte. The log
+folders of the sign-off excerpts were written relative to the project
+(commit ``d6d557f``). ``make signoff`` and the release runs of all three
+levels ran on a clean clone of ``c2e174c``. Four further DRC draws on each
+of A0, B0 and the grade's layout all passed (run ``drc-draws`` on the
+layouts of ``96f54a4`` and ``9ff62fc``).
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 (commit ``25e398d``, run ``release-1.0``) handed over A0 and B0
+at 1.1 GHz. Their figures come from the layouts that the flow of commit
+``91de2ac`` builds, which ``make`` rebuilt byte for byte at ``96f54a4`` and
+on clean clones of ``25e398d`` and of release 1.1. Both gave ``SIGNOFF
+PASS`` in a whole run with the locked limits, the outline goal included
+(runs ``closure-a0`` and ``closure-b0``), and every own check passed on both
+layouts. The locked outline was met at 157,716 um2 in both whole runs, and
+``scan_en`` was timed from its port in shift mode and met in both steppings.
+
+The release also brought CI without the goals, with the testbench failing on
+its own below the throughput targets (``make bench-rate-fails``), the
+worst-path record, the L-shaped abstract and its check, and the comparison
+of every view with its design (``make compare-views``). The release runs of
+both steppings ran on a clean clone of ``25e398d``, and ``signoff/pending``
+was empty at that release.
