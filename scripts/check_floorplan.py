@@ -11,14 +11,15 @@ MEMORIES = ("fakeram7_2048x39", "fakeram_256x64", "fakeregfile_32x46", "fakeram7
 UPRIGHT = {"N", "FN", "S", "FS"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
-# where each group of ports belongs: edge, and whether it lies in the north part or the west leg
+# where each group of ports belongs on the L: edge, and whether it lies in the north part or the west leg
 PIN_SIDES = [
-    (r"^(req_|rst_n$)", "west", "north"),
-    (r"^res_", "east", "north"),
-    (r"^(s_axi_|aclk$)", "south", "leg"),
-    (r"^clk$", "north", "north"),
-    (r"^scan_", "west", "leg"),
+    ("request", r"^(req_|rst_n$)", "west", "north"),
+    ("result", r"^res_", "east", "north"),
+    ("axi", r"^(s_axi_|aclk$)", "south", "leg"),
+    ("clock", r"^clk$", "north", "north"),
+    ("scan", r"^scan_", "west", "leg"),
 ]
+EDGES = ("west", "east", "south", "north")
 
 
 def read_settings(path):
@@ -169,13 +170,22 @@ def check(layout, settings, lefs):
     width, height = float(settings["die_width"]), float(settings["die_height"])
     margin = float(settings["core_margin"])
     notch_x, notch_y = width / 4, height / 3
+    outline = settings.get("outline", "L")
+    if outline not in ("L", "rectangle"):
+        return [f"outline {outline} is neither L nor rectangle"], figures
+    rectangle = outline == "rectangle"
 
     # outline
-    expected = {(0, 0), (round(notch_x * units), 0), (round(notch_x * units), round(notch_y * units)),
-                (round(width * units), round(notch_y * units)), (round(width * units), round(height * units)),
-                (0, round(height * units))}
-    if set(layout["die"]) != expected:
-        failures.append(f"die outline {layout['die']} is not the L of {width} x {height} um")
+    if rectangle:
+        corners = {(0, 0), (round(width * units), round(height * units))}
+        if set(layout["die"]) not in (corners, corners | {(round(width * units), 0), (0, round(height * units))}):
+            failures.append(f"die outline {layout['die']} is not the rectangle of {width} x {height} um")
+    else:
+        expected = {(0, 0), (round(notch_x * units), 0), (round(notch_x * units), round(notch_y * units)),
+                    (round(width * units), round(notch_y * units)), (round(width * units), round(height * units)),
+                    (0, round(height * units))}
+        if set(layout["die"]) != expected:
+            failures.append(f"die outline {layout['die']} is not the L of {width} x {height} um")
 
     def in_notch(x1, y1, x2, y2):
         return x2 > notch_x * units and y1 < notch_y * units and x1 < width * units and y2 > 0
@@ -186,9 +196,13 @@ def check(layout, settings, lefs):
             w, h = h, w
         return (component["x"], component["y"], component["x"] + round(w * units), component["y"] + round(h * units))
 
-    # utilization of the L-shaped core
-    core = [(margin, margin), (notch_x - margin, margin), (notch_x - margin, notch_y + margin),
-            (width - margin, notch_y + margin), (width - margin, height - margin), (margin, height - margin)]
+    # utilization of the core
+    if rectangle:
+        core = [(margin, margin), (width - margin, margin), (width - margin, height - margin),
+                (margin, height - margin)]
+    else:
+        core = [(margin, margin), (notch_x - margin, margin), (notch_x - margin, notch_y + margin),
+                (width - margin, notch_y + margin), (width - margin, height - margin), (margin, height - margin)]
     core_area = polygon_area(core)
     used = 0.0
     for name, component in layout["components"].items():
@@ -203,41 +217,46 @@ def check(layout, settings, lefs):
         w, h = sizes[component["master"]]
         used += w * h
     utilization = 100 * used / core_area
-    figures["utilization_pct"] = round(utilization, 2)
+    figures["rectangle_utilization_pct" if rectangle else "utilization_pct"] = round(utilization, 2)
     low, high = float(settings["utilization_low"]), float(settings["utilization_high"])
     if not low <= utilization <= high:
-        failures.append(f"utilization of the L is {utilization:.1f}%, outside {low:g} to {high:g}%")
+        failures.append(f"utilization of the {outline} is {utilization:.1f}%, outside {low:g} to {high:g}%")
 
     # notch
-    for name, component in layout["components"].items():
-        if component["placed"] and component["master"] in sizes and in_notch(*box(component)):
-            failures.append(f"instance {name} lies in the notch")
-    for name, pin in layout["pins"].items():
-        if pin["placed"] and in_notch(pin["x"], pin["y"], pin["x"], pin["y"]):
-            failures.append(f"pin {name} lies in the notch")
-    for net, layer, x1, y1, x2, y2 in layout["wires"]:
-        if in_notch(x1, y1, x2, y2):
-            failures.append(f"a wire of {net} on {layer} lies in the notch")
+    if not rectangle:
+        for name, component in layout["components"].items():
+            if component["placed"] and component["master"] in sizes and in_notch(*box(component)):
+                failures.append(f"instance {name} lies in the notch")
+        for name, pin in layout["pins"].items():
+            if pin["placed"] and in_notch(pin["x"], pin["y"], pin["x"], pin["y"]):
+                failures.append(f"pin {name} lies in the notch")
+        for net, layer, x1, y1, x2, y2 in layout["wires"]:
+            if in_notch(x1, y1, x2, y2):
+                failures.append(f"a wire of {net} on {layer} lies in the notch")
 
     # pin sides
-    tolerance = 1 * units
-    for name, pin in sorted(layout["pins"].items()):
-        if name in ("VDD", "VSS") or not pin["placed"]:
-            if not pin["placed"] and name not in ("VDD", "VSS"):
-                failures.append(f"pin {name} is not placed")
-            continue
-        x, y = pin["x"], pin["y"]
-        edge = ("west" if x <= tolerance else "east" if x >= width * units - tolerance
-                else "south" if y <= tolerance else "north" if y >= height * units - tolerance else "inner")
-        part = "north" if y >= notch_y * units else "leg"
-        if edge == "inner" or (edge == "south" and x > notch_x * units + tolerance):
-            failures.append(f"pin {name} is on an edge of the notch")
-            continue
-        rule = next((rule for rule in PIN_SIDES if re.search(rule[0], name)), None)
-        if rule is None:
-            failures.append(f"pin {name} has no side")
-        elif (edge, part) != rule[1:]:
-            failures.append(f"pin {name} is on the {edge} edge of the {part}, not the {rule[1]} edge of the {rule[2]}")
+    if rectangle:
+        failures += stretches(layout, settings, figures)
+    else:
+        tolerance = 1 * units
+        for name, pin in sorted(layout["pins"].items()):
+            if name in ("VDD", "VSS") or not pin["placed"]:
+                if not pin["placed"] and name not in ("VDD", "VSS"):
+                    failures.append(f"pin {name} is not placed")
+                continue
+            x, y = pin["x"], pin["y"]
+            edge = ("west" if x <= tolerance else "east" if x >= width * units - tolerance
+                    else "south" if y <= tolerance else "north" if y >= height * units - tolerance else "inner")
+            part = "north" if y >= notch_y * units else "leg"
+            if edge == "inner" or (edge == "south" and x > notch_x * units + tolerance):
+                failures.append(f"pin {name} is on an edge of the notch")
+                continue
+            rule = next((rule for rule in PIN_SIDES if re.search(rule[1], name)), None)
+            if rule is None:
+                failures.append(f"pin {name} has no side")
+            elif (edge, part) != rule[2:]:
+                failures.append(f"pin {name} is on the {edge} edge of the {part}, "
+                                f"not the {rule[2]} edge of the {rule[3]}")
     reset, ready = layout["pins"].get("rst_n"), layout["pins"].get("req_ready")
     if reset and ready and reset["placed"] and ready["placed"]:
         apart = abs(reset["y"] - ready["y"]) + abs(reset["x"] - ready["x"])
@@ -267,6 +286,83 @@ def check(layout, settings, lefs):
     # scan chains
     failures += chains(layout, settings, outputs, inputs, figures)
     return failures, figures
+
+
+def microns(value):
+    return f"{value:.1f}" if round(value, 1) == value else f"{value:g}"
+
+
+def stretches(layout, settings, figures):
+    """Pins of the rectangle against the stretch of edge that pin_stretches gives their group."""
+    failures, stretch = [], {}
+    units = layout["units"]
+    width, height = float(settings["die_width"]) * units, float(settings["die_height"]) * units
+    groups = [rule[0] for rule in PIN_SIDES]
+
+    # group, edge, from, to
+    words = settings.get("pin_stretches", "").split()
+    if not words:
+        failures.append("pin_stretches is not set, so no pin can be held to its stretch")
+    elif len(words) % 4:
+        failures.append(f"pin_stretches has {len(words)} words, not a multiple of four (group, edge, from, to)")
+    else:
+        named = set()
+        for group, edge, start, end in zip(*[iter(words)] * 4):
+            named.add(group)
+            try:
+                low, high = float(start), float(end)
+            except ValueError:
+                low = high = None
+            if group not in groups:
+                failures.append(f"pin_stretches names {group}, which is none of the groups {', '.join(groups)}")
+            elif group in stretch:
+                failures.append(f"pin_stretches gives {group} twice")
+            elif edge not in EDGES:
+                failures.append(f"pin_stretches puts {group} on {edge}, which is no edge")
+            elif low is None or low > high:
+                failures.append(f"pin_stretches gives {group} the stretch {start} to {end}, which is no range in um")
+            else:
+                stretch[group] = (edge, low, high)
+        for group in groups:
+            if group not in named:
+                failures.append(f"pin_stretches gives no stretch for {group}")
+
+    # each pin on its edge, within its stretch
+    tolerance = 1 * units
+    along = {}
+    for name, pin in sorted(layout["pins"].items()):
+        if name in ("VDD", "VSS"):
+            continue
+        if not pin["placed"]:
+            failures.append(f"pin {name} is not placed")
+            continue
+        x, y = pin["x"], pin["y"]
+        edge = ("west" if x <= tolerance else "east" if x >= width - tolerance
+                else "south" if y <= tolerance else "north" if y >= height - tolerance else None)
+        group = next((rule[0] for rule in PIN_SIDES if re.search(rule[1], name)), None)
+        if group is None:
+            failures.append(f"pin {name} has no side")
+            continue
+        if edge is None:
+            failures.append(f"pin {name} is on no edge of the rectangle")
+            continue
+        if group not in stretch:
+            continue
+        side, low, high = stretch[group]
+        if edge != side:
+            failures.append(f"pin {name} is on the {edge} edge, not the {side} edge of its stretch (pin_stretches)")
+            continue
+        axis, position = ("y", y / units) if side in ("west", "east") else ("x", x / units)
+        along.setdefault(group, []).append(position)
+        if not low <= position <= high:
+            failures.append(f"pin {name} is at {axis} {microns(position)} um on the {side} edge, outside its stretch "
+                            f"{microns(low)} to {microns(high)} um (pin_stretches)")
+
+    for group, (side, low, high) in stretch.items():
+        positions = along.get(group)
+        figures[f"pin_stretch_{group}"] = (f"{side} {microns(min(positions))} to {microns(max(positions))} um"
+                                           if positions else f"no pin on the {side} edge")
+    return failures
 
 
 def chains(layout, settings, outputs, inputs, figures):
@@ -429,6 +525,7 @@ def check_abstract(layout, abstract, settings):
     failures, figures = [], {}
     units = layout["units"]
     width, height = round(float(settings["die_width"]) * units), round(float(settings["die_height"]) * units)
+    rectangle = settings.get("outline", "L") == "rectangle"
     notch = (round(width / 4), 0, width, round(height / 3))
     leg = (0, 0, notch[0], notch[3])
     north = (0, notch[3], width, height)
@@ -445,8 +542,9 @@ def check_abstract(layout, abstract, settings):
         return "/".join(sides) or "inside"
 
     if abstract["size"] != (width, height):
+        outline = "rectangle" if rectangle else "bounding rectangle"
         failures.append(f"abstract: SIZE {abstract['size'][0] / units:g} x {abstract['size'][1] / units:g} um "
-                        f"is not the bounding rectangle {width / units:g} x {height / units:g} um")
+                        f"is not the {outline} {width / units:g} x {height / units:g} um")
 
     # pins against the DEF
     for name, pin in sorted(layout["pins"].items()):
@@ -467,19 +565,22 @@ def check_abstract(layout, abstract, settings):
         failures.append(f"abstract: pin {name} is not in the DEF")
 
     # notch
-    for name, shapes in sorted(abstract["pins"].items()):
-        if any(area(overlap(shape[1:], notch)) for shape in shapes):
-            failures.append(f"abstract: pin {name} lies in the notch")
+    if not rectangle:
+        for name, shapes in sorted(abstract["pins"].items()):
+            if any(area(overlap(shape[1:], notch)) for shape in shapes):
+                failures.append(f"abstract: pin {name} lies in the notch")
+    parts = [(0, 0, width, height)] if rectangle else [leg, north]
+    whole = sum(area(part) for part in parts)
     for layer in dict.fromkeys(shape[0] for shape in abstract["obstructions"]):
         boxes = [shape[1:] for shape in abstract["obstructions"] if shape[0] == layer]
-        if any(area(overlap(box, notch)) for box in boxes):
+        if not rectangle and any(area(overlap(box, notch)) for box in boxes):
             failures.append(f"abstract: an obstruction on {layer} lies in the notch")
 
-        # the L, covered whole
-        covered = union_area([overlap(box, part) for box in boxes for part in (leg, north) if area(overlap(box, part))])
-        if covered != area(leg) + area(north):
-            failures.append(f"abstract: the obstructions on {layer} cover {100 * covered / (area(leg) + area(north)):.1f}%"
-                            f" of the L")
+        # the outline, covered whole
+        covered = union_area([overlap(box, part) for box in boxes for part in parts if area(overlap(box, part))])
+        if covered != whole:
+            failures.append(f"abstract: the obstructions on {layer} cover {100 * covered / whole:.1f}%"
+                            f" of the {'rectangle' if rectangle else 'L'}")
     blocked = {shape[0] for shape in abstract["obstructions"]}
     for layer in LAYER_ORDER[:LAYER_ORDER.index("M7") + 1]:
         if layer not in blocked:
@@ -493,13 +594,16 @@ def check_abstract(layout, abstract, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="layout settings, repeatable; a later file overrides an earlier one")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms/asap7/lef"))
     parser.add_argument("--lef", help="the block's abstract, held to the DEF's outline and pins")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     layout = read_def(args.layout)
     failures, figures = check(layout, settings, read_lefs(pathlib.Path(args.lef_dir)))
     if args.lef:
