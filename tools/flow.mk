@@ -18,16 +18,21 @@ define layout
 	  || { tail -30 $(BUILD)/logs/$(3).log; exit 1; }
 endef
 
-# synthesis
+# synthesis of a level into its build folder, with its constraints and its RTL; the levels keep their own rules
+# (and stamps), which share this recipe
+define synthesis
+	@mkdir -p $(1)/synth $(1)/logs
+	$(SYNTHESIS) tools/synth.tcl $(1)/synth $(DESIGN) $(2) $(3) > $(1)/logs/synth.log 2>&1 \
+	  || { tail -30 $(1)/logs/synth.log; exit 1; }
+	@grep -E 'FLOW-040|SEQ-011' $(1)/logs/synth.log || true
+	@# a constraint line that synthesis could not run is only its warning, so it fails the stage here
+	@! grep -E 'SDC-002' $(1)/logs/synth.log
+endef
+
 $(BUILD)/stamps/synth: $(RTL) $(SDC) tools/synth.tcl design.json FORCE
 	$(stamp)
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
-	@mkdir -p $(BUILD)/synth $(BUILD)/logs
-	$(SYNTHESIS) tools/synth.tcl $(BUILD)/synth $(DESIGN) $(CONSTRAINTS)/func.sdc $(RTL) > $(BUILD)/logs/synth.log 2>&1 \
-	  || { tail -30 $(BUILD)/logs/synth.log; exit 1; }
-	@grep -E 'FLOW-040|SEQ-011' $(BUILD)/logs/synth.log || true
-	@# a constraint line that synthesis could not run is only its warning, so it fails the stage here
-	@! grep -E 'SDC-002' $(BUILD)/logs/synth.log
+	$(call synthesis,$(BUILD),$(CONSTRAINTS)/func.sdc,$(RTL))
 
 # floorplan, scan flops, power grid
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(SETTINGS) $(SDC) FORCE
@@ -120,7 +125,7 @@ $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/global_route.de
 
 # stepping B0: the hold and transition change, made on A0's routed database (never on a speed grade's)
 B0_SDC := $(wildcard constraints/b0/*.sdc)
-ifeq ($(GRADE),)
+ifeq ($(VARIANT),)
 $(BUILD_B0)/stamps/eco: $(BUILD)/final/$(DESIGN).odb flow/eco_b0.tcl flow/extraction.tcl tools/hold_missed.tcl $(BACKEND) $(SETTINGS) $(SDC) $(B0_SDC) FORCE
 	$(stamp)
 $(BUILD_B0)/final/$(DESIGN).odb: $(BUILD_B0)/stamps/eco
@@ -150,10 +155,7 @@ $(M1_RTL): $(M1_COPY)/applied ;
 $(M1)/stamps/synth: $(M1_RTL) $(M1_SDC) tools/synth.tcl design.json FORCE
 	$(stamp)
 $(M1)/synth/$(DESIGN).v: $(M1)/stamps/synth
-	@mkdir -p $(M1)/synth $(M1)/logs
-	$(SYNTHESIS) tools/synth.tcl $(M1)/synth $(DESIGN) constraints/1g2/func.sdc $(M1_RTL) > $(M1)/logs/synth.log 2>&1 \
-	  || { tail -30 $(M1)/logs/synth.log; exit 1; }
-	@! grep -E 'SDC-002' $(M1)/logs/synth.log
+	$(call synthesis,$(M1),constraints/1g2/func.sdc,$(M1_RTL))
 
 # revision 1: the metal-only change on the base's routed database. The registers whose next state differs
 # are found by comparing the base's final netlist with the revision's synthesis, and must be the ones that
@@ -185,3 +187,15 @@ $(M1)/final/$(DESIGN).odb: $(M1)/stamps/eco
 	$(M1_CONES) --base $(M1)/final/$(DESIGN).v --out $(M1)/reports/cones_revision.txt \
 	  > $(M1)/logs/cones_revision.log 2>&1 || { tail -20 $(M1)/logs/cones_revision.log; exit 1; }
 $(M1)/final/$(DESIGN).def $(M1)/final/$(DESIGN).v: $(M1)/final/$(DESIGN).odb
+
+# the worst setup path of each kind on a placed database with the placement's wire estimate, for judging a
+# floorplan at global placement (PLACE_PATHS_DB=$(BUILD)/global.odb) or after placement repair
+PLACE_PATHS_DB ?= $(BUILD)/place.odb
+PLACE_PATHS_NAME = $(basename $(notdir $(PLACE_PATHS_DB)))
+.PHONY: place-paths
+place-paths:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	DB=$(PLACE_PATHS_DB) SDC=$(CONSTRAINTS)/func.sdc OUT=$(BUILD)/reports/$(PLACE_PATHS_NAME)_paths.tsv \
+	  $(LAYOUT) -exit scripts/place_paths.tcl > $(BUILD)/logs/$(PLACE_PATHS_NAME)_paths.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/$(PLACE_PATHS_NAME)_paths.log; exit 1; }
+	@cat $(BUILD)/reports/$(PLACE_PATHS_NAME)_paths.tsv
