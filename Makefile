@@ -4,22 +4,38 @@ DESIGN := resolver
 GRADE ?=
 export GRADE
 SPEED_GRADES := 1g2
-LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
+# a derivative is the RTL of revision 1 of the register map laid out again in another outline, with its own
+# settings (flow/derivative_NAME.tcl), sign-off configuration and build folder: make DERIVATIVE=rect route
+DERIVATIVE ?=
+export DERIVATIVE
+DERIVATIVES := rect
+ifneq ($(GRADE),)
+ifneq ($(DERIVATIVE),)
+$(error GRADE and DERIVATIVE name two layouts; give one)
+endif
+endif
+VARIANT := $(GRADE)$(DERIVATIVE)
+LEVEL := $(DESIGN)$(if $(VARIANT),_$(VARIANT))
 BUILD := build/$(LEVEL)
 BUILD_B0 := build/$(DESIGN)_b0
-# the constraints folder of a level: resolver, resolver_b0 or resolver_GRADE; a grade's revision takes the grade's
-level_constraints = constraints$(patsubst %/m1,%,$(patsubst $(DESIGN)%,%,$(subst _,/,$(1))))
+# the constraints folder of a level: resolver, resolver_b0 or resolver_GRADE; a grade's revision takes the grade's,
+# and the derivative stepping B0's
+level_constraints = constraints$(patsubst /rect,/b0,$(patsubst %/m1,%,$(patsubst $(DESIGN)%,%,$(subst _,/,$(1)))))
 CONSTRAINTS := $(call level_constraints,$(LEVEL))
 THREADS := 4
 export THREADS
 export FLOW_HOME ?= /opt/orfs/flow
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := $(wildcard constraints/*.sdc) $(if $(GRADE),$(wildcard constraints/b0/*.sdc $(CONSTRAINTS)/*.sdc))
-SETTINGS := flow/settings.tcl flow/libraries.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
+RELEASED_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# a derivative is synthesized from its own patched copy of the RTL
+RTL := $(if $(DERIVATIVE),$(addprefix build/$(LEVEL)/copy/,$(RELEASED_RTL)),$(RELEASED_RTL))
+SDC := $(wildcard constraints/*.sdc) $(if $(GRADE),$(wildcard constraints/b0/*.sdc $(CONSTRAINTS)/*.sdc)) \
+  $(if $(DERIVATIVE),$(wildcard constraints/b0/*.sdc))
+SETTINGS := flow/settings.tcl flow/libraries.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl) \
+  $(if $(DERIVATIVE),flow/derivative_$(DERIVATIVE).tcl)
 MODES := func shift
 
-.PHONY: eco-m1 revisions own-checks-m1 function-m1 designs designs-check grades grade-pictures all synth floorplan place cts route final eco views pictures congestion-picture early equivalence check-floorplan check-floorplan-fails picture ci-flow bench signoff model model-check function ci tools-check sim FORCE
+.PHONY: derivatives eco-m1 revisions own-checks-m1 function-m1 designs designs-check grades grade-pictures all synth floorplan place cts route final eco views pictures congestion-picture early equivalence check-floorplan check-floorplan-fails picture ci-flow bench signoff model model-check function ci tools-check sim FORCE
 all: place
 
 # a stage is redone when the content of its inputs changes, whatever their dates
@@ -34,7 +50,7 @@ endef
 M1_LEVEL := $(DESIGN)_1g2_m1
 M1 := build/$(M1_LEVEL)
 M1_COPY := $(M1)/copy
-M1_RTL := $(addprefix $(M1_COPY)/,$(RTL))
+M1_RTL := $(addprefix $(M1_COPY)/,$(RELEASED_RTL))
 
 include tools/flow.mk
 
@@ -49,7 +65,7 @@ eco-m1: $(M1)/final/$(DESIGN).def $(M1)/final/$(DESIGN).v $(M1)/final/$(DESIGN).
 
 # hand-off views of both steppings, or of a speed grade under GRADE, beside their GDS, DEF and netlist:
 # LEF, Liberty at SS, TT and FF, SPEF and the constraints of each mode as the timer read them
-views: $(BUILD)/views/done $(if $(GRADE),,$(BUILD_B0)/views/done)
+views: $(BUILD)/views/done $(if $(VARIANT),,$(BUILD_B0)/views/done)
 
 # the final layout as GDS with the kit's cells; the memories have no layout and stay empty
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -65,11 +81,26 @@ build/%/final/$(DESIGN).gds: build/%/final/$(DESIGN).odb scripts/merge_gds.py
 # floorplan and scan targets of a placed layout, the last one unless told
 CHECK_DEF ?= $(BUILD)/place.def
 check-floorplan: $(CHECK_DEF)
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) $(CHECK_SETTINGS)
 
-# the check must turn down a layout that breaks the floorplan
+# the check must turn down a layout that breaks the floorplan: the L's case, or for the derivative a pin off
+# its stretch and utilization below the band, each made from the derivative's last layout
+ifeq ($(DERIVATIVE),)
 check-floorplan-fails:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl
+else
+FLOORPLAN_BAD := $(BUILD)/checks/floorplan_bad
+BREAK_FLOORPLAN := python3 scripts/break_floorplan.py
+check-floorplan-fails: $(CHECK_DEF)
+	@mkdir -p $(FLOORPLAN_BAD)
+	$(BREAK_FLOORPLAN) pin --def $(CHECK_DEF) --pin 'res_data[0]' --at 50 --out $(FLOORPLAN_BAD)/pin.def
+	! python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/pin.def $(CHECK_SETTINGS) > $(FLOORPLAN_BAD)/pin.txt
+	grep -F 'FAIL pin res_data[0] is at y 50.0 um on the east edge, outside its stretch 115.0 to 334.3 um (pin_stretches)' \
+	  $(FLOORPLAN_BAD)/pin.txt
+	$(BREAK_FLOORPLAN) utilization --def $(CHECK_DEF) --out $(FLOORPLAN_BAD)/utilization.def
+	! python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/utilization.def $(CHECK_SETTINGS) > $(FLOORPLAN_BAD)/utilization.txt
+	grep -E '^FAIL utilization of the rectangle is [0-9.]+%, outside 44 to 50%' $(FLOORPLAN_BAD)/utilization.txt
+endif
 
 # constraints and taps of the placed layout, in every mode
 EARLY_DEF ?= $(BUILD)/place.def
@@ -127,6 +158,13 @@ model:
 model-check: model
 	git diff --exit-code --stat -- tests/cases
 
+# each derivative's patched copy: its bench on its RTL at its own periods. The mutants of the same patched RTL
+# run on revision 1's copy
+.PHONY: function-derivatives
+function-derivatives: eco-copy
+	$(foreach derivative,$(DERIVATIVES),signoff run signoff/$(DESIGN)_$(derivative).toml --only lock,design,bench \
+	  --out build/signoff/function-$(derivative) &&) true
+
 # function, coverage and mutants of the RTL. The goals wait for a whole run, since the outline is measured
 # only on a layout; the bench's workload and writes runs fail on their own below the throughput targets
 function:
@@ -136,12 +174,15 @@ function:
 designs:
 	$(foreach grade,$(SPEED_GRADES),python3 scripts/grade_design.py --grade $(grade) --out designs/$(DESIGN)_$(grade).json;)
 	python3 scripts/grade_design.py --grade 1g2 --revision m1 --out designs/$(M1_LEVEL).json
+	$(foreach derivative,$(DERIVATIVES),python3 scripts/grade_design.py --grade $(derivative) --revision $(derivative) \
+	  --out designs/$(DESIGN)_$(derivative).json;)
 
 designs-check: designs
 	git diff --exit-code --stat -- designs
 
-ci: tools-check model-check designs-check function function-m1 ci-flow
-	$(foreach grade,$(SPEED_GRADES),$(MAKE) --no-print-directory ci-flow GRADE=$(grade);)
+ci: tools-check model-check designs-check function function-m1 function-derivatives ci-flow
+	$(foreach grade,$(SPEED_GRADES),$(MAKE) --no-print-directory ci-flow GRADE=$(grade) &&) true
+	$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory ci-flow DERIVATIVE=$(derivative) &&) true
 
 # the revision's patched copy: its bench on its RTL, with mutants
 function-m1: eco-copy
@@ -149,17 +190,23 @@ function-m1: eco-copy
 
 # both steppings and every speed grade from a clean checkout to GDS and hand-off views, the sign-off command
 # on each, then the own checks, whatever the verdicts
-signoff: final eco views grades revisions
+signoff: final eco views grades revisions derivatives
 	status=0; \
 	  signoff run signoff/$(DESIGN).toml || status=1; \
 	  signoff run signoff/$(DESIGN)_b0.toml || status=1; \
 	  for grade in $(SPEED_GRADES); do signoff run signoff/$(DESIGN)_$$grade.toml || status=1; done; \
 	  signoff run signoff/$(M1_LEVEL).toml || status=1; \
+	  for derivative in $(DERIVATIVES); do signoff run signoff/$(DESIGN)_$$derivative.toml || status=1; done; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-checks-b0 || status=1; \
 	  for grade in $(SPEED_GRADES); do $(MAKE) --no-print-directory own-checks GRADE=$$grade || status=1; done; \
 	  $(MAKE) --no-print-directory own-checks-m1 || status=1; \
+	  for derivative in $(DERIVATIVES); do $(MAKE) --no-print-directory own-checks DERIVATIVE=$$derivative || status=1; done; \
 	  exit $$status
+
+# each derivative to GDS and hand-off views
+derivatives:
+	$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory final views DERIVATIVE=$(derivative) &&) true
 
 # revision 1 of the speed grade to GDS and hand-off views, on the grade's settings
 revisions:
@@ -220,7 +267,8 @@ own-checks-fail:
 	echo "every own check turned down its bad case"
 
 # the limits of the cell mix and the chains: the release's settings, then a speed grade's own
-CHECK_SETTINGS := $(addprefix --settings ,flow/settings.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl))
+CHECK_SETTINGS := $(addprefix --settings ,flow/settings.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl) \
+  $(if $(DERIVATIVE),flow/derivative_$(DERIVATIVE).tcl))
 
 check-scan-chains:
 	python3 scripts/scan_chains.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --def $(FINAL_DEF) $(CHECK_SETTINGS) \
@@ -313,11 +361,13 @@ check-cell-mix-hold-area-fails:
 # a final layout is checked together with the abstract of its views
 ABSTRACT = $(if $(filter %/final/$(DESIGN).def,$(FINAL_DEF)),$(FINAL_DEF:%/final/$(DESIGN).def=%/views/$(DESIGN).lef))
 check-floorplan-final:
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl $(if $(ABSTRACT),--lef $(ABSTRACT))
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(CHECK_SETTINGS) $(if $(ABSTRACT),--lef $(ABSTRACT))
 
 check-floorplan-final-fails: check-floorplan-fails check-abstract-fails
 
-# an abstract that blocks the notch and has a pin in it, against A0's routed layout
+# an abstract that blocks the notch and has a pin in it, against A0's routed layout; for the derivative, its own
+# abstract with the M3 obstructions cut away over the south-east quarter, against its routed layout
+ifeq ($(DERIVATIVE),)
 check-abstract-fails:
 	@mkdir -p $(CHECKS)/abstract
 	! python3 scripts/check_floorplan.py --def $(BUILD)/final/$(DESIGN).def --settings flow/settings.tcl \
@@ -325,6 +375,14 @@ check-abstract-fails:
 	grep 'FAIL abstract' $(CHECKS)/abstract/bad.txt
 	grep -q 'FAIL abstract: an obstruction on M1 lies in the notch' $(CHECKS)/abstract/bad.txt
 	grep -q 'FAIL abstract: pin s_axi_bvalid lies in the notch' $(CHECKS)/abstract/bad.txt
+else
+check-abstract-fails:
+	@mkdir -p $(CHECKS)/abstract
+	$(BREAK_FLOORPLAN) abstract --lef $(BUILD)/views/$(DESIGN).lef --layer M3 --out $(CHECKS)/abstract/bad.lef
+	! python3 scripts/check_floorplan.py --def $(BUILD)/final/$(DESIGN).def $(CHECK_SETTINGS) \
+	  --lef $(CHECKS)/abstract/bad.lef > $(CHECKS)/abstract/bad.txt
+	grep -F 'FAIL abstract: the obstructions on M3 cover 75.0% of the rectangle' $(CHECKS)/abstract/bad.txt
+endif
 
 # each view of both steppings and every speed grade against its layout, the sign-off's port timing at SS and the project's constraints.
 # The sessions read each stepping's sign-off run, which must have been made on the same layout
@@ -333,7 +391,7 @@ COMPARE_LAYOUTS := build
 COMPARE_INPUTS := req_valid clk req_data[0] clk res_ready clk rst_n clk rst_n aclk scan_in[0] clk s_axi_awaddr[0] aclk s_axi_wvalid aclk
 COMPARE_OUTPUTS := req_ready res_valid res_data[0] res_data[319] s_axi_rdata[0] s_axi_bvalid scan_out[0]
 COMPARE_THROUGH := rst_n req_ready
-COMPARE_LEVELS := $(DESIGN) $(DESIGN)_b0 $(SPEED_GRADES:%=$(DESIGN)_%) $(M1_LEVEL)
+COMPARE_LEVELS := $(DESIGN) $(DESIGN)_b0 $(SPEED_GRADES:%=$(DESIGN)_%) $(M1_LEVEL) $(DERIVATIVES:%=$(DESIGN)_%)
 .PHONY: check-abstract-fails compare-views $(COMPARE_LEVELS:%=compare-views-%)
 compare-views: $(COMPARE_LEVELS:%=compare-views-%)
 
@@ -373,7 +431,9 @@ PATHS_1G2_DEF ?= build/$(DESIGN)_1g2/final/$(DESIGN).def
 PATHS_1G2_RUN ?= build/signoff/$(DESIGN)_1g2
 PATHS_M1_DEF ?= $(M1)/final/$(DESIGN).def
 PATHS_M1_RUN ?= build/signoff/$(M1_LEVEL)
-PATH_STEPPINGS := a0 b0 1g2 m1
+PATHS_RECT_DEF ?= build/$(DESIGN)_rect/final/$(DESIGN).def
+PATHS_RECT_RUN ?= build/signoff/$(DESIGN)_rect
+PATH_STEPPINGS := a0 b0 1g2 m1 rect
 PATH_SESSIONS := func_SS_setup shift_SS_setup func_FF_hold shift_FF_hold
 PATH_CATEGORIES ?=
 .PHONY: worst-paths worst-paths-fails
@@ -392,7 +452,8 @@ $(foreach session,$(PATH_SESSIONS),\
   $(eval $(call worst_paths_session,a0,A0,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session))))\
   $(eval $(call worst_paths_session,b0,B0,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session))))\
   $(eval $(call worst_paths_session,1g2,1G2,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session))))\
-  $(eval $(call worst_paths_session,m1,M1,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session)))))
+  $(eval $(call worst_paths_session,m1,M1,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session))))\
+  $(eval $(call worst_paths_session,rect,RECT,$(call session_word,1,$(session)),$(call session_word,2,$(session)),$(call session_word,3,$(session)))))
 
 worst-paths: $(foreach stepping,$(PATH_STEPPINGS),$(foreach session,$(PATH_SESSIONS),$(PATHS)/$(stepping)/$(session)/paths.tsv))
 	python3 scripts/worst_paths.py --dir $(PATHS) --steppings $(PATH_STEPPINGS) --sessions $(PATH_SESSIONS) --hold-buffers shift_FF_hold
@@ -422,18 +483,26 @@ power-groups:
 	python3 scripts/power_groups.py --run $(POWER_RUN) --def $(POWER_DEF) \
 	  --limits signoff/$(LEVEL).limits.toml --settings flow/settings.tcl
 
-# the revision's copy
+# the patched copies of revision 1 and of each derivative, each in its level's build folder
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 COPIED := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/macros/*.sv tests/cases/*))
+COPY_LEVELS := $(M1_LEVEL) $(DERIVATIVES:%=$(DESIGN)_%)
 .PHONY: eco-copy
-eco-copy: $(M1_COPY)/applied
-$(M1)/stamps/copy: $(ECO_PATCHES) $(COPIED) FORCE
-	$(stamp)
-$(M1_COPY)/applied: $(M1)/stamps/copy
-	rm -rf $(M1_COPY) && mkdir -p $(M1_COPY)/tests
-	cp -r rtl model tb $(M1_COPY)/ && cp -r tests/cases $(M1_COPY)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 --quiet --forward -d $(M1_COPY) < $$patch || exit 1; done
-	touch $@
+eco-copy: $(COPY_LEVELS:%=build/%/copy/applied)
+define patched_copy
+build/$(1)/stamps/copy: $(ECO_PATCHES) $(COPIED) FORCE
+	$$(stamp)
+build/$(1)/copy/applied: build/$(1)/stamps/copy
+	rm -rf build/$(1)/copy && mkdir -p build/$(1)/copy/tests
+	cp -r rtl model tb build/$(1)/copy/ && cp -r tests/cases build/$(1)/copy/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 --quiet --forward -d build/$(1)/copy < $$$$patch || exit 1; done
+	touch $$@
+endef
+$(foreach level,$(COPY_LEVELS),$(eval $(call patched_copy,$(level))))
+define copied_rtl
+$(addprefix build/$(DESIGN)_$(1)/copy/,$(RELEASED_RTL)): build/$(DESIGN)_$(1)/copy/applied ;
+endef
+$(foreach derivative,$(DERIVATIVES),$(eval $(call copied_rtl,$(derivative))))
 
 # spare cells of a level's layout under its settings; levels without spares only have the layout read. The bad cases
 # break the speed grade's spares: the groups around the AXI slave's registers in the west leg (below 112 um, the top

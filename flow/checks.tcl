@@ -33,10 +33,14 @@ if {$findings ne ""} {
 }
 report_checks -unconstrained -path_delay max -group_path_count 5 > $build/checks_${mode}_paths.rpt
 
-# memories inside the L, on the grid, apart and in a legal orientation
+# memories inside the L (or the derivative's rectangle), on the grid, apart and in a legal orientation
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
-set notch [list [expr {[$die xMax] / 4}] [expr {[$die yMax] / 3}]]
+if {[info exists outline] && $outline eq "rectangle"} {
+  set notch [list [$die xMax] [$die yMin]]
+} else {
+  set notch [list [expr {[$die xMax] / 4}] [expr {[$die yMax] / 3}]]
+}
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 set macros {}
 foreach inst [$block getInsts] {

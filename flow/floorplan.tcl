@@ -15,9 +15,17 @@ link_design resolver
 read_sdc $::env(SDC)
 
 # outline
-# the die is the bounding rectangle less its south-east quarter (x > W/4, y < H/3),
-# which belongs to the neighbouring block
-set notch_x [expr {$die_width / 4}]
+# the L is the bounding rectangle less its south-east quarter (x > W/4, y < H/3), which belongs to the
+# neighbouring block; a derivative in a rectangle (outline rectangle) has die and core as plain rectangles.
+# The pins' stretches are those of the L whose bounding width is pin_outline_width, so that every pin
+# that the L's edges hold stands in the rectangle where it stands in the L
+if {![info exists outline]} {
+  set outline L
+}
+if {![info exists pin_outline_width]} {
+  set pin_outline_width $die_width
+}
+set notch_x [expr {$pin_outline_width / 4}]
 set notch_y [expr {$die_height / 3}]
 set core_left $core_margin
 set core_right [expr {$die_width - $core_margin}]
@@ -25,20 +33,32 @@ set core_top [expr {$die_height - $core_margin}]
 set core_bottom $core_margin
 set north_bottom [expr {$notch_y + $core_margin}]
 set leg_right [expr {$notch_x - $core_margin}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $notch_x 0 $notch_x $notch_y $die_width $notch_y $die_width $die_height 0 $die_height] \
-  -core_area [list $core_left $core_bottom $leg_right $core_bottom $leg_right $north_bottom \
-                   $core_right $north_bottom $core_right $core_top $core_left $core_top]
-source $platform/openRoad/make_tracks.tcl
-
-# notch keep-out on every layer
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set notch [list [expr {round($notch_x * $dbu)}] 0 [expr {round($die_width * $dbu)}] [expr {round($notch_y * $dbu)}]]
-odb::dbBlockage_create $block {*}$notch
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} {
-    odb::dbObstruction_create $block $layer {*}$notch
+switch $outline {
+  L {
+    initialize_floorplan -site $site \
+      -die_area [list 0 0 $notch_x 0 $notch_x $notch_y $die_width $notch_y $die_width $die_height 0 $die_height] \
+      -core_area [list $core_left $core_bottom $leg_right $core_bottom $leg_right $north_bottom \
+                       $core_right $north_bottom $core_right $core_top $core_left $core_top]
+    source $platform/openRoad/make_tracks.tcl
+
+    # notch keep-out on every layer
+    set dbu [$block getDefUnits]
+    set notch [list [expr {round($notch_x * $dbu)}] 0 [expr {round($die_width * $dbu)}] [expr {round($notch_y * $dbu)}]]
+    odb::dbBlockage_create $block {*}$notch
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] in {ROUTING CUT}} {
+        odb::dbObstruction_create $block $layer {*}$notch
+      }
+    }
+  }
+  rectangle {
+    initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+      -core_area [list $core_left $core_bottom $core_right $core_top]
+    source $platform/openRoad/make_tracks.tcl
+  }
+  default {
+    error "outline $outline is neither L nor rectangle"
   }
 }
 
@@ -90,26 +110,42 @@ foreach name [lrange $adjacency 4 7] row {1 2 3 4} {
 set adjacency_bottom [expr {$macro_top - 4 * $bank_height - 3 * $macro_stack_gap}]
 set walker_centre [expr {$west_column + $bank_width + $walker_channel / 2}]
 
-# collector: below the east column, pins toward the walker channel
+# collector: below the east column in the L, below the walker channel in the rectangle, pins toward the channel
 lassign [master_size fakeregfile_32x46] collector_width collector_height
-set x $east_column
 set collector_y [expr {$adjacency_bottom - 2 * $macro_halo - $collector_height}]
+set x [expr {$outline eq "L" ? $east_column : $walker_centre - $collector_width - $macro_halo}]
 foreach name [memories_of fakeregfile_32x46] {
   place_macro -macro_name $name -location [list $x $collector_y] -orientation R0
   set x [expr {$x + $collector_width + 2 * $macro_halo}]
 }
 
-# encapsulation: a 2x2 block at the north-east, pins facing the east edge
 lassign [master_size fakeram7_256x256] encap_width encap_height
-set encap_east [expr {$core_right - $result_strip - $encap_width}]
-set encap_west [expr {$encap_east - $encap_column_gap - $encap_width}]
-if {$encap_west < $east_column + $bank_width + 2 * $macro_halo} {
-  error "the encapsulation block overlaps the adjacency banks"
-}
-foreach name [memories_of fakeram7_256x256] location [list \
-    [list $encap_west [expr {$macro_top - $encap_height}]] [list $encap_west [expr {$macro_top - 2 * $encap_height - $macro_stack_gap}]] \
-    [list $encap_east [expr {$macro_top - $encap_height}]] [list $encap_east [expr {$macro_top - 2 * $encap_height - $macro_stack_gap}]]] {
-  place_macro -macro_name $name -location $location -orientation MY
+if {$outline eq "L"} {
+  # encapsulation: a 2x2 block at the north-east, pins facing the east edge
+  set encap_east [expr {$core_right - $result_strip - $encap_width}]
+  set encap_west [expr {$encap_east - $encap_column_gap - $encap_width}]
+  if {$encap_west < $east_column + $bank_width + 2 * $macro_halo} {
+    error "the encapsulation block overlaps the adjacency banks"
+  }
+  foreach name [memories_of fakeram7_256x256] location [list \
+      [list $encap_west [expr {$macro_top - $encap_height}]] [list $encap_west [expr {$macro_top - 2 * $encap_height - $macro_stack_gap}]] \
+      [list $encap_east [expr {$macro_top - $encap_height}]] [list $encap_east [expr {$macro_top - 2 * $encap_height - $macro_stack_gap}]]] {
+    place_macro -macro_name $name -location $location -orientation MY
+  }
+} else {
+  # encapsulation: a row along the south edge at its east end, as two pairs whose pins face the pair's
+  # channel, as the session pairs do, so that no macro's buses cross another of the row
+  set encap_y [expr {$core_bottom + $macro_top_gap}]
+  set x [expr {$core_right - 4 * $encap_width - 2 * $encap_pair_channel - $session_pair_gap}]
+  if {$x < $core_left || $encap_y + $encap_height + 2 * $macro_halo > $collector_y} {
+    error "the encapsulation row does not fit below the collector"
+  }
+  foreach {west east} [memories_of fakeram7_256x256] {
+    place_macro -macro_name $west -location [list $x $encap_y] -orientation MY
+    set x [expr {$x + $encap_width + $encap_pair_channel}]
+    place_macro -macro_name $east -location [list $x $encap_y] -orientation R0
+    set x [expr {$x + $encap_width + $session_pair_gap}]
+  }
 }
 
 foreach inst [$block getInsts] {

@@ -108,7 +108,11 @@ foreach vt {R L SL} {
 }
 set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
 
-# a speed grade's own settings (flow/grade_NAME.tcl) follow the release's, under make GRADE=NAME
+# a speed grade's own settings (flow/grade_NAME.tcl) follow the release's, under make GRADE=NAME,
+# and a derivative's (flow/derivative_NAME.tcl) under make DERIVATIVE=NAME
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
   source [file join [file dirname [info script]] grade_$::env(GRADE).tcl]
+}
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""} {
+  source [file join [file dirname [info script]] derivative_$::env(DERIVATIVE).tcl]
 }
