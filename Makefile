@@ -213,13 +213,14 @@ revisions:
 	$(MAKE) --no-print-directory eco-m1 $(M1)/views/done GRADE=1g2
 
 # the own checks on revision 1, with the grade's settings and constraints, the patched copy's RTL and the
-# revision's sign-off extraction, and its GDS against the base's layer by layer
+# revision's sign-off extraction, its GDS against the base's layer by layer, and the paths through its taps
 own-checks-m1:
 	@status=0; \
 	  $(MAKE) --no-print-directory own-checks GRADE=1g2 RTL="$(M1_RTL)" FINAL_DEF=$(M1)/final/$(DESIGN).def \
 	    FINAL_NETLIST=$(M1)/final/$(DESIGN).v CHECKS=build/checks_1g2_m1 \
 	    SLEW_SPEF_DIR=build/signoff/$(M1_LEVEL)/parasitics || status=1; \
 	  $(MAKE) --no-print-directory gds-layers || status=1; \
+	  $(MAKE) --no-print-directory tap-paths || status=1; \
 	  exit $$status
 
 # each speed grade to GDS and hand-off views
@@ -246,7 +247,7 @@ SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9]*\).*/\1/p' flow/settin
 OWN_CHECKS := check-scan-chains check-scan-shift check-reset-x check-clock-slew check-cell-mix check-floorplan-final check-spare-cells
 LIMIT_CASES := check-cell-mix-slvt check-cell-mix-hold-count check-cell-mix-hold-area \
   check-scan-chains-length check-scan-chains-spread check-scan-chains-ends
-OWN_CASES := $(addsuffix -fails,$(OWN_CHECKS) check-eco bench-rate gds-layers $(LIMIT_CASES))
+OWN_CASES := $(addsuffix -fails,$(OWN_CHECKS) check-eco bench-rate gds-layers tap-paths $(LIMIT_CASES))
 .PHONY: own-checks own-checks-b0 own-checks-fail check-eco check-eco-fails scan-chain-table $(OWN_CHECKS) $(OWN_CASES) clock-slew-bad
 
 include tools/checks.mk
@@ -473,6 +474,26 @@ worst-paths-fails:
 	! $(WORST_PATHS_A0) OUT=$(PATHS_FAILS)/empty EXTRA_CATEGORIES=tests/cases/worst_paths_empty.tcl CATEGORIES=result_to_axi \
 	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/worst_paths.tcl > $(PATHS_FAILS)/empty.log 2>&1
 	grep "worst paths: FAIL, no path in result_to_axi" $(PATHS_FAILS)/empty.log
+
+# the nets that revision 1 taps, with every path through them from the revision's sign-off timing at SS: a tap
+# on a port net or on a path from port to port fails. The bad case taps the port net of rst_n, whose gate of
+# req_ready is such a path
+TAPS := net10128
+TAP_PATHS = STEPPING=m1 DEF=$(PATHS_M1_DEF) RUN=$(PATHS_M1_RUN) MODE=func CORNER=SS \
+  timeout 1800 openroad -no_splash -no_init -threads 1 -exit scripts/tap_paths.tcl
+.PHONY: tap-paths tap-paths-fails
+tap-paths:
+	@mkdir -p $(PATHS)/taps
+	NETS='$(TAPS)' $(TAP_PATHS) > $(PATHS)/taps/m1.log 2>&1 || { tail -20 $(PATHS)/taps/m1.log; exit 1; }
+	@grep -E '^(net|FAIL|tap paths)' $(PATHS)/taps/m1.log
+	@grep -q '^tap paths (func SS): PASS' $(PATHS)/taps/m1.log
+
+tap-paths-fails:
+	@mkdir -p $(PATHS)/taps
+	NETS=rst_n $(TAP_PATHS) > $(PATHS)/taps/bad.log 2>&1 || { tail -20 $(PATHS)/taps/bad.log; exit 1; }
+	grep -F 'FAIL rst_n is the net of the port rst_n' $(PATHS)/taps/bad.log
+	grep -E '^FAIL rst_n lies on a path from port to port, .* rst_n to req_ready' $(PATHS)/taps/bad.log
+	grep -q '^tap paths (func SS): FAIL' $(PATHS)/taps/bad.log
 
 # sign-off power and cell area of a level by group of cells, from its sign-off run's power table.
 # The run must have signed off the level's final DEF as it is now
