@@ -338,10 +338,12 @@ those of the plan for its spare cells and the metal-only revision 1.
      - A tap on a port net leaves the port without its buffer.
      - Moderate
      - Taps come from register outputs and port buffer outputs. The read
-       term is the read multiplexer's own select of ``INFO``, a
-       combinational net, because the decode from the port buffers missed
-       setup (listed in the README).
-     - Run ``1g2-m1``: ``electrical`` (port buffers) passes
+       term is the read multiplexer's own select of ``INFO``, an internal
+       net whose every path sign-off times again, because the decode from
+       the port buffers missed setup.
+     - Run ``1g2-m1``: ``electrical`` (port buffers) passes; ``make
+       tap-paths``: 216 paths through the read tap, all from
+       ``s_axi_araddr`` inputs to read data registers, none to an output
    * - E5
      - A reach measured straight through a memory, which blocks M1 to M4,
        promises a spare that a metal-only change cannot wire.

@@ -746,9 +746,16 @@ turned into a write to an unaligned address by setting bit 0 of the address
 that the write decode reads, from the port and from the held address alike,
 so it returns SLVERR and changes nothing while the held address keeps the
 port's value. Among the mapped addresses only ``STATUS`` (bits 5:2 = 0101)
-and ``INFO`` (1000) have bit 5 set, or bits 4 and 2 without bit 3. These taps
-come from the address registers' outputs and the port buffers' outputs, never
-from port nets.
+and ``INFO`` (1000) have bit 5 set, or bits 4 and 2 without bit 3.
+
+A metal-only change may tap a register's output, an input port's buffer
+output, or an internal net of the base whose every path sign-off times again.
+It must never tap a port net, because the tap's load would come out of the
+port's budget (an output port's buffer drives such a net), nor a net on a path
+from an input port to an output port, such as the gate of ``req_ready`` by
+``rst_n``, whose 79 ps leave the grade +12.1 ps and no room for a load. The
+write decode's taps are the address registers' outputs and the input port
+buffers' outputs of ``s_axi_awaddr``.
 
 The read data bit 8 gains a term for a read of ``INFO``. Decoded again from the
 address buffers in the west leg, that term had to cross 460 um of M2 to M4 to
@@ -758,8 +765,13 @@ taken from the multiplexer's own select of ``INFO``, which bit 4 (the walker
 count, 16) already reads: a search of the read data's cones by simulation
 finds the nets that carry it or its complement, and the change NANDs the
 complement, through two spare buffers, with the complement of the old data at
-the multiplexer's last OR gate. This tap is a combinational net of the base,
-not a register or port buffer output, and is listed as such.
+the multiplexer's last OR gate. That net is an internal net on the read path
+from the ``s_axi_araddr`` ports to the read data register, and on no other
+path: the timer finds 216 paths through it on revision 1's sign-off timing at
+SS, all from 12 ``s_axi_araddr`` inputs to 3 read data registers, none to an
+output port and none from a register (``make tap-paths``). Sign-off therefore
+times every path of the tap again, and the worst, ``s_axi_araddr[0]`` to
+``s_axi_rdata[8]``, keeps +3.2 ps at SS.
 
 Only wires and vias of M1 to M4 (V1 to V3) change. V4 and above, with the
 AXI4-Lite pins and clock trunks on M5 and the memory buses on M6 and M7,

@@ -250,8 +250,14 @@ cross 460 um of M2 to M4 to the read multiplexer in the north part:
      - the multiplexer's own select of ``INFO``, found by ``scripts/eco_terms.py``, two repeaters
      - setup +3.2 ps, transition met
 
-This read tap is a combinational net of the base, not a register or port
-buffer output; it is listed as such in the README's open list.
+This read tap is an internal net of the base. On the revision's sign-off
+timing at SS (run ``1g2-m1``), ``make tap-paths`` finds 216 paths through it,
+all from 12 ``s_axi_araddr`` inputs to 3 read data registers, none from a
+register and none to an output port; the worst is ``s_axi_araddr[0]`` to
+``s_axi_rdata[8]`` at +3.2 ps. Sign-off therefore times every path of the tap
+again, which the specification's rule for taps allows. The check fails its
+bad case, the port net of ``rst_n`` (``make tap-paths-fails``: a port net,
+and a path from port to port, ``rst_n`` to ``req_ready`` at +12.1 ps).
 
 DRC windows
 -----------
