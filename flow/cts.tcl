@@ -76,6 +76,7 @@ proc mid_arrival {pin} {
 set dbu [$block getDefUnits]
 set targets {}
 set memory_buffers {}
+set feed_nets {}
 foreach entry $memory_pins {
   lassign $entry iterm clock
   set inst [$iterm getInst]
@@ -138,7 +139,37 @@ foreach entry $memory_pins {
       -location $location -buffer_name memory_clock -net_name memory_clock
   }
   dict set memory_buffers $name [$iterm getNet]
+  dict lappend feed_nets [$feed getName] $name
   puts [format "%s fed from %s, %.1f um away" $name [$feed getName] [expr {double($distance) / $dbu}]]
+}
+
+# a feed net that took several memories gives their first buffers one buffer of its own at their middle,
+# where a level asks, so that the trunk carries one load there instead of one for each memory
+if {$memory_feed_buffer ne ""} {
+  dict for {feed_name fed} $feed_nets {
+    if {[llength $fed] < 2} {
+      continue
+    }
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin [[$block findNet $feed_name] getITerms] {
+      if {[$pin isInputSignal] && [string match memory_clock* [[$pin getInst] getName]]} {
+        lappend loads [[$pin getInst] getName]/A
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set sum_x [expr {$sum_x + $pin_x}]
+        set sum_y [expr {$sum_y + $pin_y}]
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set middle [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
+    insert_buffer -buffer_cell $memory_feed_buffer -load_pins $loads -location $middle \
+      -buffer_name memory_feed -net_name memory_feed
+    puts [format "memory feed %s: %d memories behind one %s at (%.1f, %.1f)" $feed_name [llength $loads] \
+      $memory_feed_buffer {*}$middle]
+  }
 }
 
 # a clock that the trees left arriving before another at the registers is delayed at its port by buffers

@@ -30,6 +30,9 @@ set clock_balance {aclk clk}
 # behind the grade's three balance buffers
 set clock_balance_buffers 8
 set memory_clock_reach 20
+# the rectangle's tree feeds all eight session memories from one trunk net, whose BUFx12f then drove
+# nine BUFx12f inputs 78 um away at 92 ps of slew (own clock slew check, SS), and 84 ps as a BUFx24
+set memory_feed_buffer BUFx12f_ASAP7_75t_L
 set shift_hold_margin 12
 set scan_enable_hold_margin 36
 

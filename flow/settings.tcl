@@ -70,6 +70,8 @@ set memory_clock_lead 55
 # a feed further than this from its memory gets a repeater of about this delay at the slow corner, and one beyond twice this a second
 set memory_clock_reach 40
 set memory_clock_repeater 25
+# a buffer that the memories fed from one tree net share ahead of their own; empty feeds each from the net
+set memory_feed_buffer {}
 set clock_wire_layer M5
 set clock_slew 60
 set clock_skew 30
