@@ -110,7 +110,8 @@ early: $(EARLY_DEF)
 # pictures are drawn to a width that keeps each file under about 1 MB
 PICTURE_DEF ?= $(BUILD)/place.def
 PICTURE_NAME ?= place
-PICTURE_WIDTH ?= 1300
+# the derivative's square die gives more pixels at a width, so it is drawn narrower
+PICTURE_WIDTH ?= $(if $(DERIVATIVE),1100,1300)
 PICTURE_HIDDEN ?= M1 M2 M3
 PICTURE_HEAT_MAP ?= $(if $(filter place,$(PICTURE_NAME)),Placement Density)
 picture: $(PICTURE_DEF)
@@ -119,11 +120,15 @@ picture: $(PICTURE_DEF)
 	  WIDTH=$(PICTURE_WIDTH) HIDDEN_LAYERS="$(PICTURE_HIDDEN)" HEAT_MAP="$(PICTURE_HEAT_MAP)" \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_$(PICTURE_NAME).log 2>&1
 
-# congestion of the layout that went to detailed routing, from the open router's own global routing
-congestion-picture: $(BUILD)/global_route.def
+# congestion of the layout that went to detailed routing, from the open router's own global routing,
+# or of another layout (CONGESTION_DEF=$(BUILD)/global.def CONGESTION_NAME=global_congestion)
+CONGESTION_DEF ?= $(BUILD)/global_route.def
+CONGESTION_NAME ?= congestion
+CONGESTION_WIDTH ?= $(if $(DERIVATIVE),680,800)
+congestion-picture: $(CONGESTION_DEF)
 	@mkdir -p runs $(BUILD)/logs
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/global_route.def IMAGE=$(abspath runs/$(LEVEL)_congestion.png) WIDTH=800 \
-	  openroad -no_splash -threads $(THREADS) -exit flow/congestion.tcl > $(BUILD)/logs/picture_congestion.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(CONGESTION_DEF) IMAGE=$(abspath runs/$(LEVEL)_$(CONGESTION_NAME).png) WIDTH=$(CONGESTION_WIDTH) \
+	  openroad -no_splash -threads $(THREADS) -exit flow/congestion.tcl > $(BUILD)/logs/picture_$(CONGESTION_NAME).log 2>&1
 
 # the README's picture: the routed A0 layout, about 1000 pixels wide, with the pins and the M4 and M5 wires;
 # then each speed grade's placement, routing and congestion
@@ -241,7 +246,7 @@ own-checks-b0:
 # or on the placed one until routing exists
 FINAL_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).def) $(BUILD)/place.def)
 FINAL_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).v) $(BUILD)/place.v)
-CHECKS := build/checks$(if $(GRADE),_$(GRADE))
+CHECKS := build/checks$(if $(VARIANT),_$(VARIANT))
 SDC_DIR := $(CONSTRAINTS)
 SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9]*\).*/\1/p' flow/settings.tcl)
 OWN_CHECKS := check-scan-chains check-scan-shift check-reset-x check-clock-slew check-cell-mix check-floorplan-final check-spare-cells

@@ -15,7 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -allow_congestion
+global_route -allow_congestion -verbose
 
 save_image -width $::env(WIDTH) \
   -display_option {Nets/Power false} \

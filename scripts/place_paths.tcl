@@ -27,6 +27,7 @@ proc macros {master} {
 }
 
 set kinds [dict create \
+  any {{} {}} \
   walker_to_bank [list [cells u_walk_cluster.g_walker*] [cells u_walk_cluster.g_bank*]] \
   bank_to_walker [list [cells u_walk_cluster.g_bank*] [cells u_walk_cluster.g_walker*]] \
   collector_to_rewrite [list [cells u_collector.*] [cells u_rewrite.*]] \
@@ -44,11 +45,18 @@ set out [open $::env(OUT) w]
 puts $out [join {kind slack_ps startpoint endpoint} \t]
 dict for {kind ends} $kinds {
   lassign $ends from to
-  set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
+  set arguments {}
+  if {[llength $from]} {
+    lappend arguments -from $from
+  }
+  if {[llength $to]} {
+    lappend arguments -to $to
+  }
+  set paths [find_timing_paths {*}$arguments -path_delay max -group_path_count 1]
   if {![llength $paths]} {
     error "no path of kind $kind"
   }
-  set path [lindex $paths 0]
+  set path [lindex [lsort -real -index 0 [lmap candidate $paths { list [$candidate slack] $candidate }]] 0 1]
   puts $out [join [list $kind [format %.1f [expr {[$path slack] * 1e12}]] \
     [get_full_name [[$path startpoint] pin]] [get_full_name [[$path endpoint] pin]]] \t]
 }
