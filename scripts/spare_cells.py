@@ -328,8 +328,14 @@ def report_reach(layout, distances, limit, origin, failures):
     if not axi:
         failures.append(f"the layout holds no register named {AXI_PREFIX}*")
     heights = sorted({y for _, y in layout["die"]})
-    leg_top = heights[1] / layout["units"] if len(heights) > 2 else math.inf
-    for label, south in (("in the west leg", True), ("in the north part", False)):
+    if len(heights) <= 2:
+        # a rectangle has no leg, so the registers are reported together
+        parts = (("of the rectangle", True),)
+        leg_top = math.inf
+    else:
+        parts = (("in the west leg", True), ("in the north part", False))
+        leg_top = heights[1] / layout["units"]
+    for label, south in parts:
         part = {name: value for name, value in axi.items()
                 if (components[name]["place"][1] / layout["units"] < leg_top) == south}
         if not part:
