@@ -131,7 +131,7 @@ congestion-picture: $(CONGESTION_DEF)
 	  openroad -no_splash -threads $(THREADS) -exit flow/congestion.tcl > $(BUILD)/logs/picture_$(CONGESTION_NAME).log 2>&1
 
 # the README's picture: the routed A0 layout, about 1000 pixels wide, with the pins and the M4 and M5 wires;
-# then each speed grade's placement, routing and congestion
+# then each speed grade's and derivative's placement, routing and congestion
 pictures:
 	$(MAKE) picture PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_NAME=overview PICTURE_WIDTH=1000 PICTURE_HIDDEN="M1 M2 M3 M6 M7"
 	$(MAKE) picture
@@ -139,6 +139,7 @@ pictures:
 	$(MAKE) picture PICTURE_DEF=$(BUILD_B0)/final/$(DESIGN).def PICTURE_NAME=b0_route
 	$(MAKE) congestion-picture
 	$(foreach grade,$(SPEED_GRADES),$(MAKE) grade-pictures GRADE=$(grade);)
+	$(foreach derivative,$(DERIVATIVES),$(MAKE) grade-pictures DERIVATIVE=$(derivative);)
 
 grade-pictures:
 	$(MAKE) picture
