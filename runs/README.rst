@@ -718,3 +718,39 @@ that the own checks and worst-path sessions read is linked as
      - 0
      - 52,895 (A0), 52,899 (B0), 53,301 (base and revision 1)
      - release-1.3.rst, excerpts ``release-1.3-*.txt``
+   * - ``rect-place``
+     - ``ac0361b`` (derivative in a rectangle)
+     - global placement and detailed placement with repair; the first
+       floorplan kept
+     - -116.7 at global placement, +20.8 after repair
+     - 0 after repair
+     - not run
+     - 0 (global routing of the globally placed layout)
+     - not run
+     - 53,165
+     - rect-place.rst
+   * - ``rect-first``
+     - ``ac0361b`` with up to eight ``aclk`` balance buffers (committed in
+       ``d404c95``)
+     - whole run on the first routed layout: all checks pass but ``record``;
+       the own clock slew check failed (91.8 ps at SS on nine pins of the
+       session memories' feed). The second layout was written over the first
+       while the run went on
+     - +22.2
+     - 0
+     - +3.9, FF
+     - 0 (detailed routing)
+     - 0
+     - 53,593
+     - rect-route.rst
+   * - ``rect-whole``
+     - ``d404c95`` (final DEF ``195f88e4``)
+     - whole run with ``--record``: SIGNOFF PASS, 28 checks; own checks pass
+       (``own-checks-rect``)
+     - +22.2
+     - 0
+     - +6.2, FF
+     - 5 gcell edges one track over the adjusted capacity, free tracks left
+     - 0
+     - 53,518
+     - rect-route.rst; excerpts ``rect-whole.txt``, ``own-checks-rect.txt``

@@ -93,3 +93,26 @@ resolver_b0,two_level_rate_pct,99.8
 resolver_b0,two_level_writes_rate_pct,100
 resolver_b0,update_slot_use_pct,100
 resolver_b0,wire_length_um,617074
+resolver_rect,bench_one_level_per_kcycle,1000
+resolver_rect,bench_one_level_writes_per_kcycle,875
+resolver_rect,bench_two_level_per_kcycle,998
+resolver_rect,bench_two_level_writes_per_kcycle,875
+resolver_rect,bench_update_slots_per_kcycle,125
+resolver_rect,bench_walkers,16
+resolver_rect,cell_area_um2,8953.68
+resolver_rect,core_area_um2,114587
+resolver_rect,die_area_um2,118287
+resolver_rect,excepted_endpoints,0
+resolver_rect,exceptions,1
+resolver_rect,hold_slack_ns,0.006215
+resolver_rect,one_level_rate_pct,100
+resolver_rect,one_level_writes_rate_pct,100
+resolver_rect,period_ns,0.909
+resolver_rect,power_mw,111.416
+resolver_rect,setup_slack_ns,0.022175
+resolver_rect,synth_cells,38762
+resolver_rect,timed_endpoints,59506
+resolver_rect,two_level_rate_pct,99.8
+resolver_rect,two_level_writes_rate_pct,100
+resolver_rect,update_slot_use_pct,100
+resolver_rect,wire_length_um,608076
