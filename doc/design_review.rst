@@ -9,8 +9,10 @@ H3 came later, from reading the constraints, run records and layout pictures
 of the signed-off layouts as the block's receiver would. Items G1 to G4 are
 the speed grade 1.2 GHz's, read from its limits, constraints and sign-off
 run before its release, items P1 to P5 are those of the plan for its
-power and area recovery, read before the recovery, and items E1 to E7 are
-those of the plan for its spare cells and the metal-only revision 1.
+power and area recovery, read before the recovery, items E1 to E7 are
+those of the plan for its spare cells and the metal-only revision 1, and
+items D1 to D5 are those of the plan for the derivative in a 351 x 337 um
+rectangle and its changed rule for a metal-only change's taps.
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +370,60 @@ those of the plan for its spare cells and the metal-only revision 1.
      - ``make check-spare-cells GRADE=1g2`` (138 groups of the mix, every
        input tied); run ``1g2-spares``: setup +12.1 ps, ``rst_n`` to
        ``req_ready``
+   * - D1
+     - With every encapsulation pin edge facing east, the three western
+       macros face the backs of their neighbours and every bus runs east
+       over the easternmost macro: about 1,040 nets (three 256-bit read
+       buses, the write word, address and enables) against about 1,020 M6
+       tracks over its 84 um after straps and the routing adjustment.
+     - Serious
+     - The row stands along the south edge at the east end as two pairs
+       whose pin edges face a shared 12 um channel (160 um wide), with the
+       read gather in the pair channels.
+     - Run ``rect-place``: no overflow on any layer at global placement,
+       the select of the read gather in the second pair's channel; routed
+       DRC in the derivative's whole run (``runs/rect-route.rst``)
+   * - D2
+     - The result pins had two places (the L's stretch, or beside the
+       rewrite at y 4 to 88 um), which the pin-side check passes alike, and
+       the 30 x 86 um east of the encapsulation row cannot hold the result
+       skid buffer's 2,560 flops.
+     - Serious
+     - The result pins keep the L's stretch of the east edge, and the skid
+       buffer is built in the strip at the east edge, so the 320-bit bus
+       runs north along the edge and crosses no memory.
+     - The floorplan check of pin stretches with its bad case
+       (``res_data[0]`` at y = 50 um); run ``rect-place``: the skid buffer
+       at x 299 to 347 um, y 115 to 191 um, rewrite to skid buffer +188.9
+       ps and skid buffer to result ports +131.8 ps after placement repair;
+       the routed paths in ``runs/worst-paths.rst``
+   * - D3
+     - A tap on an output port's net loads the port's budget, and a tap on
+       a net of a path from port to port (the gate of ``req_ready`` by
+       ``rst_n``, +12.1 ps in the grade) takes room that the path does not
+       have; the rule named only register and port buffer outputs.
+     - Lesser
+     - A metal-only change taps a register output, an input port's buffer
+       output, or an internal net whose every path sign-off times again;
+       never a port net, nor a net on a path from port to port.
+     - ``make tap-paths``: revision 1's read tap lies on 216 paths, all from
+       ``s_axi_araddr`` inputs to read data registers (+3.2 ps), none to an
+       output port; its bad case, the port net of ``rst_n``, fails
+   * - D4
+     - A derivative laid out from the released RTL would answer with OKAY
+       the writes to ``STATUS`` and ``INFO`` that revision 1 answers with
+       SLVERR, so the second die's software would see two register maps.
+     - Lesser
+     - The derivative is synthesized from the copy that the ``eco/``
+       patches make, with the patched testbench at 909 ps.
+     - The derivative's whole run: ``bench`` (``+test=readonly`` among its
+       runs) on its RTL and ``gatesim`` on its final netlist
+   * - D5
+     - The L's floorplan and abstract checks read a notch that the rectangle
+       lacks and would pass a rectangle with nothing tested in its place.
+     - Lesser
+     - Under ``outline rectangle`` the checks take the rectangle's core and
+       the pins' stretches, and the abstract must cover the rectangle.
+     - The bad cases of ``make ci-flow DERIVATIVE=rect`` (a pin off its
+       stretch, utilization below the band) and of the own checks (an
+       abstract with M3 open over the south-east quarter) each fail

@@ -324,10 +324,12 @@ files as for the steppings, from the grade's constraints.
 Hand-off
 --------
 
-Release 1.3 hands over four layouts: A0, B0, the speed grade's base with
-spare cells and its revision 1 of the register map. The RTL and testbench
-(``rtl/``, ``tb/`` and ``tests/cases``) are committed and shared by all
-four, and revision 1 changes them by patches. ``make signoff`` on a checkout
+Release 1.4 hands over five layouts: A0, B0, the speed grade's base with
+spare cells, its revision 1 of the register map, and the derivative in a
+351 x 337 um rectangle (``resolver_rect``) for the gateway's second die,
+which carries revision 1 of the register map at 1.1 GHz. The RTL and
+testbench (``rtl/``, ``tb/`` and ``tests/cases``) are committed and shared by
+all five, and revision 1 and the derivative change them by the same patches. ``make signoff`` on a checkout
 of the release commit builds every other item below from an empty build
 folder.
 
@@ -339,32 +341,38 @@ folder.
      - B0
      - Speed grade 1.2 GHz, base with spare cells
      - Speed grade, revision 1
+     - Derivative in a rectangle
    * - Routed database, DEF, GDS, netlist (``resolver.odb``, ``.def``,
        ``.gds``, ``.v``)
      - ``build/resolver/final/``
      - ``build/resolver_b0/final/``
      - ``build/resolver_1g2/final/``
      - ``build/resolver_1g2_m1/final/``
+     - ``build/resolver_rect/final/``
    * - LEF, Liberty at SS, TT and FF, SPEF, SDC by mode
      - ``build/resolver/views/``
      - ``build/resolver_b0/views/``
      - ``build/resolver_1g2/views/``
      - ``build/resolver_1g2_m1/views/`` (``make revisions``)
+     - ``build/resolver_rect/views/`` (``make derivatives``)
    * - Sign-off reports
      - ``build/signoff/resolver/``
      - ``build/signoff/resolver_b0/``
      - ``build/signoff/resolver_1g2/``
      - ``build/signoff/resolver_1g2_m1/``
+     - ``build/signoff/resolver_rect/``
    * - Own checks
      - ``build/checks/`` (``make own-checks``)
      - ``build/checks_b0/`` (``make own-checks-b0``)
      - ``build/checks_1g2/`` (``make own-checks GRADE=1g2``)
      - ``build/checks_1g2_m1/`` (``make own-checks-m1``)
+     - ``build/checks_rect/`` (``make own-checks DERIVATIVE=rect``)
    * - Constraints by mode (committed)
      - ``constraints/func.sdc``, ``shift.sdc``
      - ``constraints/b0/``
      - ``constraints/1g2/``
      - the base's
+     - ``constraints/b0/``
    * - Change scripts and the grade's settings (committed)
      - none
      - ``flow/eco_b0.tcl`` (``make eco``)
@@ -372,12 +380,14 @@ folder.
        ``make designs`` generates from ``design.json``
      - ``flow/eco_m1.tcl``, ``eco_m1_route.tcl`` and ``eco_m1_final.tcl``
        (``make eco-m1``)
+     - ``flow/derivative_rect.tcl`` and ``designs/resolver_rect.json``
    * - RTL and test changes (committed)
      - none
      - none
      - none
      - ``eco/rtl.patch`` and ``eco/bench.patch``, applied by ``make
        eco-copy`` to ``build/resolver_1g2_m1/copy``
+     - the same patches, applied to ``build/resolver_rect/copy``
 
 The B0 change runs on A0's routed database, and ``make check-eco`` prints its
 counts against A0. ``make own-checks-b0`` gives B0's hold-buffer share in its
@@ -387,8 +397,14 @@ changes 28 nets, which are listed in ``build/resolver_1g2_m1/spares_used.txt``
 and ``changed_nets.txt``. ``make gds-layers`` compares its GDS with the
 base's layer by layer.
 
+The derivative's pins stand where they stand on the L, on the rectangle's
+edges, and its abstract covers the whole rectangle on M1 to M7 (specification,
+section Derivative in a rectangular outline). It is a layout of its own: its
+netlist, timing views and figures are not A0's.
+
 Software tells the two register maps apart by ``INFO`` bits [11:8]: 0 in
-A0, B0 and the speed grade's base, 1 in revision 1, where a write to
+A0, B0 and the speed grade's base, 1 in revision 1 and in the derivative in a
+rectangle (``resolver_rect``), where a write to
 ``STATUS`` or ``INFO`` returns SLVERR (interface description, section
 Revisions of the register map). Revision 1 differs from the base in the
 masks of M2, M3, M4, V1, V2 and V3 only. Its abstract and pins are the

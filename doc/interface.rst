@@ -306,7 +306,7 @@ they differ in nothing else.
 
    * - What software sees
      - Revision 0: steppings A0 and B0, the speed grade's base layout
-     - Revision 1: the speed grade's metal-only revision 1
+     - Revision 1: the speed grade's metal-only revision 1, and the derivative in a rectangle (``resolver_rect``)
    * - ``INFO`` bits [11:8]
      - 0
      - 1

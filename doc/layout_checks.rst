@@ -283,6 +283,26 @@ obstructions of each blocked layer must cover the whole L, with M1 to M7
 among the blocked layers, and the abstract's size must be the bounding
 rectangle.
 
+The derivative's settings (``flow/derivative_rect.tcl``, read after
+``flow/settings.tcl``) set ``outline rectangle``, and the check then holds
+the layout to the rectangle instead of the L. The die must be exactly the
+351 x 337 um rectangle, utilization is taken over the rectangular core, and
+there is no notch to keep clear. Each group of pins must stand on its edge
+within its stretch of ``pin_stretches``, the places that the pins have on the
+L (request pins on the west edge from 115.0 to 166.8 um, result pins on the
+east edge from 115.0 to 334.3 um, AXI4-Lite and ``aclk`` on the south edge
+from 2.7 to 114.3 um, scan pins on the west edge from 2.7 to 112.4 um and
+``clk`` on the north edge from 277.0 to 281.2 um). A missing or malformed
+stretch fails the check. The abstract's obstructions must cover the whole
+rectangle on each layer, and its size must be the rectangle. Three bad cases,
+made from the derivative's own layout by ``scripts/break_floorplan.py``, must
+be turned down: ``res_data[0]`` moved to y = 50 um on the east edge, half of
+the standard cells removed (utilization falls below the band; the removed
+cells also break the chains, which the check reports as well), and the
+abstract's M3 obstructions cut away over the south-east quarter. The first
+two run in CI on the stitched layout (``make ci-flow DERIVATIVE=rect``), the
+third with the own checks' bad cases on the final layout.
+
 Change counts
 -------------
 

@@ -781,16 +781,97 @@ and gains only a branch. The revision is signed off as a whole layout under
 the level ``resolver_1g2_m1``, with the grade's locked limits and a frozen
 comparison against the base's final layout.
 
+Derivative in a rectangular outline
+-----------------------------------
+
+The gateway's second die takes the resolver in a slot of 351 x 337 um, a
+plain rectangle of the L's own area (118,287 um2), so utilization stays at
+46%. The derivative, level ``resolver_rect``, is a new layout of the frozen
+RTL with revision 1's patch: it is synthesized from its own copy to which make
+applies the patches in ``eco/``, so ``INFO`` bits [11:8] read 1 and a write to
+``STATUS`` or ``INFO`` returns SLVERR, as on the grade's revision 1. A0, B0,
+the grade's base and revision 1 are not touched, and what the derivative
+changes in a shared script is taken only under its own settings
+(``flow/derivative_rect.tcl``).
+
+The derivative runs at A0's periods and port budgets (``clk`` 909 ps, ``aclk``
+1,818 ps, request inputs 350 ps, result outputs 450 ps, AXI4-Lite 900 ps each
+way, 3 ns in ``shift``) with B0's hold uncertainty (10 ps on each clock, 30 ps
+between them) and 100 ps data transition, since it ships after the aging
+margin was approved. B0's constraints (``constraints/b0/``) state all of
+these and name nothing of the outline, so the derivative uses them as they
+are. Clock slew, IR drop, SLVT share, hold-buffer share, chains and spare
+cells have the targets of the speed grade's base (clock slew 80 ps, IR drop
+3% per rail, SLVT at most 35% of cells, hold buffers at most 10% of the cell
+area, 12 chains within 1% of each other per clock, every register within
+40 um of a spare group, spares 1 to 2% of the cell area).
+
+.. list-table:: Outline and pins
+   :header-rows: 1
+
+   * - Item
+     - Place
+   * - Die and core
+     - rectangles, 351 x 337 um and 2.7 um inside it; no notch, no keep-out
+   * - Request pins, ``rst_n``
+     - west edge, y 116.0 to 165.7 um, as on the L
+   * - Result pins
+     - east edge, y 116.0 to 333.3 um, as on the L
+   * - AXI4-Lite pins, ``aclk``
+     - south edge at the west end, x 3.7 to 113.3 um, as on the L
+   * - Scan pins
+     - west edge below the request pins, y 3.7 to 111.3 um, as on the L
+   * - ``clk``
+     - north edge above the walker channel, x 279.1 um, as on the L
+
+The L's north part is 468 um wide and the rectangle 117 um narrower, so the
+memories cannot all stand along the north edge. The session row and the two
+adjacency columns keep their places at the north edge from the west end, so
+the walker and bank loop and the session gather are laid out as in the L.
+That leaves a strip of about 30 um east of the adjacency columns and about
+162 um of core below them, too little for the encapsulation block as two by
+two (78.5 x 168 um). The four encapsulation macros therefore stand along the
+south edge at its east end as two pairs whose pin edges face a shared 12 um
+channel, as the session pairs do (160 x 84 um). With every pin edge facing
+east, about 1,040 nets would cross the easternmost macro on M6, which offers
+about 1,020 tracks after straps and the routing adjustment. The collector
+stands below the walker channel, the rewrite above and beside the
+encapsulation row, and the result skid buffer (eight 320-bit entries) at the
+east edge beside the result pins, so the 320-bit bus crosses no memory. The
+band below the session row holds the session gather and the lookup queue, and
+the south-west the AXI4-Lite slave, command queue and update engine. The
+first placement kept this floorplan (run ``rect-place``).
+
+The grid, trees and scan follow the L's: M5 and M6 straps over logic and
+memories, M7 straps as the supply pins, the ``clk`` tree from the north pin
+with the memories' clock pins on the register tree, and ``aclk`` from its
+south pin, delayed at its port until it arrives no earlier than ``clk`` at
+the registers. The twelve chains are stitched as the speed grade's, each
+taking the registers of one clock gate before it steps to the next, because
+under the same 10 ps hold uncertainty that order needed hold buffers at far
+fewer scan inputs than A0's bands. Spare cells are placed as in the grade's
+base.
+
+The planned size was about 50,000 placed cells, as A0. The derivative places
+58,779 (run ``rect-place``), 1,397 of them spare cells. Of the other 57,382,
+7,272 more than A0's are buffers and inverters of placement repair, because
+B0's 100 ps transition limit finds more nets to repair than A0's 140 ps
+(952 slew violations against 629) and the rectangle's paths are longer (the
+speed grade, under the same limit in the L, placed 59,066). The planned size
+of the derivative is therefore about 59,000 placed cells; no function was
+added or removed.
+
 Limits
 ------
 
 The specification's limits are in the sign-off configuration's limits files,
-one for the steppings and one for the speed grade: the levels ``resolver``
-and ``resolver_1g2`` (whose revision 1, ``resolver_1g2_m1``, includes the
-grade's file unchanged), the clocks ``clk`` and ``aclk``, the modes ``func``
+one for the steppings, one for the speed grade and one for the derivative:
+the levels ``resolver``, ``resolver_1g2`` (whose revision 1,
+``resolver_1g2_m1``, includes the grade's file unchanged) and
+``resolver_rect``, the clocks ``clk`` and ``aclk``, the modes ``func``
 and ``shift``, the port prefixes ``req_``, ``res_``, ``s_axi_`` and
 ``scan_``, and the bench figures named under Throughput. What the sign-off
 command does not measure (utilization of the L, clock slew at every pin, SLVT
 share, hold-buffer share, scan chains, ECO counts, the spare cells' reach and
-share, and the GDS layers that a metal-only revision changes) is measured by
-the project's own scripts.
+share, the GDS layers that a metal-only revision changes, and the paths
+through its taps) is measured by the project's own scripts.
