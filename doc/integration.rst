@@ -229,6 +229,20 @@ views hold all 65,344 (base) and 65,356 (revision 1, its 12 new nets) signal
 nets of two pins or more and the netlists' 64,411 instances, with 6.7% more
 capacitance than the sign-off's in total and 14.5% at the median net.
 
+Release 1.4's derivative in a rectangle (``d404c95``, run ``rect-whole``)
+was compared the same way (run ``compare-views-rect``, ``make
+compare-views-resolver_rect``). The sessions gave the sign-off's worst
+slacks (setup +22.2 ps, hold +31.2 ps at SS in functional mode, +3,913.2 and
++31.2 ps in shift mode). Against the sign-off's derated timing its input hold
+times are up to 11.4 ps shorter and 2.1 ps longer, so the chip's margins at
+its inputs must cover 11.4 ps of hold besides their own, and its input setup
+times 0.4 ps shorter to 12.8 ps longer. Clock-to-output, port-to-port and
+clock tree arcs lie within 2.2 ps of the flat timing on their own SPEF. Its
+SPEF view holds all 63,188 signal nets of two pins or more and the netlist's
+61,926 instances, with 6.7% more capacitance than the sign-off's in total and
+14.8% at the median net, and its constraints view holds the same values as
+stepping B0's constraints.
+
 Memories' typical timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -421,15 +435,15 @@ empty build folder::
    make signoff
 
 builds synthesis, the A0 layout, the B0 change, the speed grade's layout,
-its metal-only revision 1 and the views of all four, runs the sign-off
-command on the four configurations and runs the project's own checks on the
-four layouts. The stages are deterministic at the pinned thread count, so a
-rebuild gives the same DEF and netlist, byte for byte. Each release builds
-its own speed grade layout, while A0 and B0 are the same in all of them
-(section Releases gives the final DEFs). ``signoff run
-signoff/resolver.toml --release`` and the same for ``resolver_b0``,
-``resolver_1g2`` and ``resolver_1g2_m1`` then apply the release bars to the
-built layouts.
+its metal-only revision 1, the derivative in a rectangle and the views of all
+five, runs the sign-off command on the five configurations and runs the
+project's own checks on the five layouts. The stages are deterministic at
+the pinned thread count, so a rebuild gives the same DEF and netlist, byte
+for byte. Each release builds its own speed grade layout, while A0 and B0 are
+the same in all of them (section Releases gives the final DEFs). ``signoff
+run signoff/resolver.toml --release`` and the same for ``resolver_b0``,
+``resolver_1g2``, ``resolver_1g2_m1`` and ``resolver_rect`` then apply the
+release bars to the built layouts.
 
 Releases
 --------

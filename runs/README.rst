@@ -754,3 +754,29 @@ that the own checks and worst-path sessions read is linked as
      - 0
      - 53,518
      - rect-route.rst; excerpts ``rect-whole.txt``, ``own-checks-rect.txt``
+   * - ``compare-views-rect``
+     - views and layout of ``d404c95`` (derivative)
+     - each view against its layout and the whole run ``rect-whole``: input
+       hold times up to 11.4 ps shorter than the sign-off's derated ones,
+       every SPEF net and instance present, constraints views as stepping
+       B0's constraints
+     - +22.2
+     - not read
+     - +31.2, SS
+     - not read
+     - not read
+     - 53,518
+     - integration notes, section Comparison of the views; excerpt
+       ``compare-views-rect.txt``
+   * - ``worst-paths`` (derivative)
+     - layout of ``d404c95`` with the extraction of ``rect-whole``
+     - worst path of each kind: walker to bank +53.8 ps at SS, crossing hold
+       at FF +20.7 ps (``aclk`` to ``clk``), memory input hold +9.3 ps,
+       input hold +6.2 ps; hold buffers by kind of end
+     - +22.2
+     - not read
+     - +6.2, FF
+     - not read
+     - not read
+     - 53,518
+     - worst-paths.rst, section Release 1.4

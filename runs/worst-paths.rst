@@ -546,3 +546,59 @@ from ``s_axi_araddr[0]`` to ``s_axi_rdata[8]``, +3.2 ps, the revision's
 worst setup. The 2,697 hold buffers of the base and of revision 1 serve 711
 scan inputs, 675 memory pins, 789 crossings and 522 other ends (release 1.2:
 647, 418, 352 and 441).
+
+Release 1.4
+-----------
+
+The derivative in a rectangle (final DEF ``195f88e4``, run ``rect-whole``),
+with its four sessions (``make -j2 THREADS=2`` of the targets under
+``build/paths/rect``), gave exit 0. Slack in ps, cells on the data path:
+
+.. list-table:: Derivative in a rectangle, func mode
+   :header-rows: 1
+
+   * - Kind
+     - Setup at SS
+     - Hold at FF
+   * - walker_to_bank
+     - +53.8 (20)
+     - +35.9 (4)
+   * - bank_to_walker
+     - +139.1 (12)
+     - +32.1 (3)
+   * - collector_to_rewrite
+     - +453.4 (7)
+     - +17.2 (2)
+   * - result_bus
+     - +113.6 (6)
+     - +25.9 (3)
+   * - aclk_to_clk
+     - +86.5 (18)
+     - +20.7 (5)
+   * - clk_to_aclk
+     - +310.3 (12)
+     - +37.8 (7)
+   * - memory_inputs
+     - +115.4 (14)
+     - +9.3 (3)
+   * - input_to_register
+     - +123.8 (10)
+     - +6.2 (2)
+   * - input_to_output
+     - +22.2 (3)
+     - +17.9 (3)
+   * - scan_output
+     - +139.1 (6)
+     - +96.0 (6)
+
+The tightest path between units is walker to bank at +53.8 ps (the tightest
+of all inside the block, +24.0 ps, lies within one walker, from its hash to
+its septuple register, which no kind covers). The result bus keeps +113.6 ps
+from the skid buffer to the result ports and +25.9 ps of hold, and the worst
+crossing hold at FF is ``aclk`` to ``clk`` at +20.7 ps after 30 ps of
+uncertainty, with ``aclk`` held back to ``clk`` by six balance buffers. The
+1,963 hold buffers serve 605 scan inputs, 648 memory pins, 444 crossings
+and 266 other ends; 515 scan inputs are padded, 324 of them at a step
+between clock gates. The other four layouts' sessions need the extraction
+of their whole runs and run in the release (section below, once it is
+recorded).
