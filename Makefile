@@ -149,7 +149,7 @@ grade-pictures:
 # the flow through global placement and scan, with its checks
 ci-flow: $(foreach mode,$(MODES),$(BUILD)/checks/$(mode).ok)
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/stitch.def
-	$(MAKE) check-floorplan-fails
+	$(MAKE) check-floorplan-fails CHECK_DEF=$(BUILD)/stitch.def
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/stitch.v
 	$(MAKE) early EARLY_DEF=$(BUILD)/stitch.def
 
