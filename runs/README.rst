@@ -780,3 +780,17 @@ that the own checks and worst-path sessions read is linked as
      - not read
      - 53,518
      - worst-paths.rst, section Release 1.4
+   * - ``drc-draws`` (release 1.4): ``drc-1g2s-seed4``, ``5``,
+       ``drc-m1-seed4``, ``7``, ``drc-rect-seed2`` to ``5``
+     - layouts of ``183f681`` (base), ``cf73e3d`` (revision 1) and
+       ``d404c95`` (derivative)
+     - further DRC draws, each PASS: the base's third and fourth, the
+       revision's two (23 of the 24 windows its wires cross read, 30,20
+       not), the derivative's four (517 of 1,224 windows over five draws)
+     - not read
+     - not read
+     - not read
+     - not read
+     - none beyond a stock block's
+     - 53,301 (base and revision 1), 53,518 (derivative)
+     - drc-draws.rst, section Release 1.4

@@ -123,3 +123,80 @@ about 10 um from the south-west corner) were never read on the revision.
 Over the base's three draws, which use the same seeds and read the base's
 shapes there, 20 of the 24 were read. The draws of one seed read the same
 windows on both layouts (19 of the same 24 in the whole runs of both).
+
+Release 1.4
+-----------
+
+Each run below is ``signoff run CONFIG --only drc --seed N -j 2 --out
+build/signoff/drc-LAYOUT-seedN``, two cores each, while other runs shared
+the machine. Every draw gave PASS with no marker beyond a stock block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Draw
+     - Windows read
+     - Placed, distinct
+     - Time
+   * - Base with spare cells (``f74b8753``)
+     - seeds 4, 5
+     - 320 each
+     - 297, 291
+     - 3,443 and 3,562 s
+   * - Revision 1 (``82115e40``)
+     - seeds 4, 7
+     - 320 each
+     - 297, 300
+     - 3,433 and 3,349 s
+   * - Derivative (``195f88e4``)
+     - whole run ``rect-whole``
+     - 245 of 1,224
+     - 243
+     - in the whole run
+   * - Derivative
+     - seeds 2, 3, 4, 5
+     - 245 each
+     - 245, 244, 245, 244
+     - 3,042, 2,982, 3,092 and 3,065 s
+
+The base now has its whole run's draw and four further draws, as A0 and B0
+have: at least 629 distinct windows of 1,598 (39.4%). The derivative's five
+draws read at least 517 of its 1,224 windows (42.2%); every one of its
+windows holds a marker, so all are placed.
+
+The revision's seeds were chosen to read the five windows that its changed
+wires cross and no draw had read. A run cuts all of its windows out of the
+GDS before the deck runs, and a seed cuts the same windows on the base and
+the revision. The cuts of seeds 2 to 4 were those of the base's runs; runs of
+seeds 5 to 17 on the revision were started, their cut windows placed by the
+extent of their shapes, and stopped once cut. The stopped runs gave no
+verdict and are not counted.
+Seed 4 holds 1,0 and 32,20, and seed 7 holds 32,20, 33,20 and 33,21:
+
+.. code-block:: text
+
+   seed  windows in the cut that the change crosses and no draw had read
+   2     none
+   3     32,20
+   4     1,0 32,20
+   5     32,20
+   6     none
+   7     32,20 33,20 33,21
+   8     32,20 33,21
+   9     33,21
+   10    32,20 33,21
+   11    32,20 33,20
+   12    32,20 33,21
+   13    32,20
+   14    32,20
+   15    32,20
+   16    1,0
+   17    33,20 33,21
+
+With seeds 4 and 7 (``scripts/drc_windows.py --needed``) the revision's
+three draws read 23 of the 24 windows that its changed wires cross, all
+passing. Window 30,20 (x 299 to 309 um, y 198 to 208 um), over the east
+adjacency column, lies in none of the cuts of seeds 1 to 17 and is not read
+on the revision; it stays in ``signoff/pending``. The base's five draws read
+21 of the 24, all but 30,20, 33,20 and 33,21.
