@@ -465,11 +465,13 @@ A checkout of each release commit gives these final DEFs (SHA-256):
      - A0
      - B0
      - Speed grade 1.2 GHz
+     - Derivative in a rectangle
      - Release run
    * - 1.0
      - ``25e398d``
      - ``5b0f2682``
      - ``d54c9786``
+     - none
      - none
      - ``release-1.0``
    * - 1.1
@@ -477,12 +479,14 @@ A checkout of each release commit gives these final DEFs (SHA-256):
      - ``5b0f2682``
      - ``d54c9786``
      - ``78b9757d``, as laid out first
+     - none
      - ``release-1.1``
    * - 1.2
      - ``d873d23``
      - ``5b0f2682``
      - ``d54c9786``
      - ``8e45bf2c``, recovered for power and area
+     - none
      - ``release-1.2``
    * - 1.3
      - ``51f1065``
@@ -490,7 +494,15 @@ A checkout of each release commit gives these final DEFs (SHA-256):
      - ``d54c9786``
      - ``f74b8753``, with spare cells (register map revision 0), and
        ``82115e40``, its metal-only revision 1 (register map revision 1)
+     - none
      - ``release-1.3``
+   * - 1.4
+     - ``7218787``
+     - ``5b0f2682``
+     - ``d54c9786``
+     - ``f74b8753`` and ``82115e40``, as in release 1.3
+     - ``195f88e4`` (register map revision 1)
+     - ``release-1.4``
 
 Release 1.3
 ~~~~~~~~~~~

@@ -3,8 +3,8 @@ rect-route
 
 The derivative's clock trees, routing and sign-off, after its first
 placement (``runs/rect-place.rst``). The layout that the flow of commit
-``d404c95`` builds (final DEF SHA-256 ``195f88e4``, netlist ``baf7f8e5``) gave ``SIGNOFF PASS`` with 28
-checks in the whole run ``rect-whole`` (``signoff run
+``d404c95`` builds (final DEF SHA-256 ``195f88e4``, netlist ``baf7f8e5``)
+gave ``SIGNOFF PASS`` with 28 checks in the whole run ``rect-whole`` (``signoff run
 signoff/resolver_rect.toml --record --out build/signoff/rect-whole``, 21 min
 8 s), and every own check passes on it (``make own-checks DERIVATIVE=rect``,
 ``runs/excerpts/own-checks-rect.txt``).
