@@ -485,7 +485,7 @@ worst-paths-fails:
 # on a port net or on a path from port to port fails. The bad case taps the port net of rst_n, whose gate of
 # req_ready is such a path
 TAPS := net10128
-TAP_PATHS = STEPPING=m1 DEF=$(PATHS_M1_DEF) RUN=$(PATHS_M1_RUN) MODE=func CORNER=SS \
+TAP_PATHS = DEF=$(PATHS_M1_DEF) RUN=$(PATHS_M1_RUN) MODE=func CORNER=SS \
   timeout 1800 openroad -no_splash -no_init -threads 1 -exit scripts/tap_paths.tcl
 .PHONY: tap-paths tap-paths-fails
 tap-paths:

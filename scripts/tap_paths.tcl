@@ -7,8 +7,6 @@ source $flow/settings.tcl
 set run $::env(RUN)
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set stepping $::env(STEPPING)
-set check setup
 source [file join [file dirname [info script]] signoff_timing.tcl]
 
 proc describe {path} {
@@ -16,7 +14,6 @@ proc describe {path} {
     [get_full_name [$path pin]]
 }
 
-puts "tap paths: timing loaded"
 set failures {}
 foreach name $::env(NETS) {
   set net [get_nets -quiet $name]
