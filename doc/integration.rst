@@ -504,6 +504,36 @@ A checkout of each release commit gives these final DEFs (SHA-256):
      - ``195f88e4`` (register map revision 1)
      - ``release-1.4``
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 (commit ``7218787``, run ``release-1.4``) hands over the four
+layouts of release 1.3 unchanged and the derivative in a 351 x 337 um
+rectangle (``resolver_rect``) for the gateway's second die. The derivative
+is revision 1's RTL at A0's periods and budgets with B0's hold and
+transition figures, in a rectangle of the L's area with every pin where it
+stands on the L. Its session row and adjacency columns keep the L's places,
+and its encapsulation memories stand along the south edge at the east end as
+two facing pairs. It carries spare cells as the grade's base does (127
+groups, 1.36% of the cell area, every register within 31 um of a group). Its
+whole run ``rect-whole`` gave ``SIGNOFF PASS`` (setup +22.2 ps, hold at FF
++6.2 ps, IR drop 1.51%, 111.4 mW), and every own check passes on it (clock
+slew 61.1 ps, utilization 46.7% of the rectangle, SLVT 0.68%, hold buffers
+1.73% of the cell area, 12 chains 0.00% apart per clock). Revision 1's read
+tap was confirmed from its timing to lie on input paths alone (``make
+tap-paths``). A clean clone of the release commit rebuilt all five layouts
+byte for byte and gave ``SIGNOFF PASS`` for the five levels, in ``make
+signoff`` and in their release runs.
+
+Closed in release 1.4:
+
+* The derivative, signed off with its own checks and four further DRC draws.
+* Revision 1's read tap, within the specification's rule for taps.
+* The base's third and fourth further DRC draws, and revision 1's windows
+  but 30,20.
+* A short README with a targets column for each layout.
+* One synthesis recipe for every level.
+
 Release 1.3
 ~~~~~~~~~~~
 

@@ -794,3 +794,17 @@ that the own checks and worst-path sessions read is linked as
      - none beyond a stock block's
      - 53,301 (base and revision 1), 53,518 (derivative)
      - drc-draws.rst, section Release 1.4
+   * - ``release-1.4``
+     - ``7218787``, clean clone inside the project's folder, empty build
+       folder and HOME
+     - make signoff (five levels and their own checks; exit 2 on the grade's
+       chain ends alone), then the five release runs: SIGNOFF PASS each,
+       lock compared
+     - +20.5 (A0, B0), +12.1 (base), +3.2 (revision 1), +22.2 (derivative)
+     - 0
+     - +4.8 (A0), +0.7 (B0), +9.1 (base and revision 1), +6.2 (derivative), FF
+     - 0
+     - 0
+     - 52,895 (A0), 52,899 (B0), 53,301 (base and revision 1), 53,518
+       (derivative)
+     - release-1.4.rst, excerpts ``release-1.4-*.txt``

@@ -599,6 +599,9 @@ crossing hold at FF is ``aclk`` to ``clk`` at +20.7 ps after 30 ps of
 uncertainty, with ``aclk`` held back to ``clk`` by six balance buffers. The
 1,963 hold buffers serve 605 scan inputs, 648 memory pins, 444 crossings
 and 266 other ends; 515 scan inputs are padded, 324 of them at a step
-between clock gates. The other four layouts' sessions need the extraction
-of their whole runs and run in the release (section below, once it is
-recorded).
+between clock gates. On the release clone of ``7218787``, after its ``make
+signoff``, ``make -j2 worst-paths THREADS=2`` ran all five layouts with the
+extraction of that build's whole runs and gave exit 0 with 280 paths in 12
+min (``runs/excerpts/worst-paths-1.4.txt``). Every line of release 1.3's
+table reappears in it unchanged, with the derivative's columns added, so
+the four earlier layouts' paths are those above.
