@@ -6,9 +6,10 @@ base with spare cells and its revision 1 as release 1.3 did, and the
 derivative in a 351 x 337 um rectangle (``resolver_rect``,
 ``runs/rect-place.rst`` and ``runs/rect-route.rst``), which carries revision
 1 of the register map at 1.1 GHz for the gateway's second die. The commits
-after it add records, documents and one CI target change only (the
-derivative's floorplan bad cases taken from the stitched layout,
-``f4569d4``). The grade's chain ends miss their target of about 50 um from
+after it add records and documents, one CI target change (the derivative's
+floorplan bad cases taken from the stitched layout, ``f4569d4``) and a
+cleanup of the tap path script that gives the same results (``ffcac15``);
+none of them changes a layout. The grade's chain ends miss their target of about 50 um from
 the scan pins, as in releases 1.2 and 1.3, and revision 1's DRC window 30,20
 has not been read; both stand open in the README and as rows of the
 project's own in ``signoff/pending``.
