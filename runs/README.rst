@@ -742,7 +742,19 @@ that the own checks and worst-path sessions read is linked as
      - 0 (detailed routing)
      - 0
      - 53,593
-     - rect-route.rst
+     - rect-route.rst; excerpt ``rect-first.txt``
+   * - second routed layout of the derivative
+     - ``ac0361b`` with the session feed net's driver a BUFx24 (not
+       committed; the shared feed buffer of ``d404c95`` replaced it)
+     - routing and the own clock slew check on the flow's extraction: 84.0
+       ps at SS on nine pins, failed; not signed off
+     - -25.9 (flow's estimate, ``rst_n`` to ``req_ready``)
+     - not read
+     - -11.6 (flow's estimate)
+     - not read
+     - 0
+     - not read
+     - rect-route.rst, section Session memories' clock slew
    * - ``rect-whole``
      - ``d404c95`` (final DEF ``195f88e4``)
      - whole run with ``--record``: SIGNOFF PASS, 28 checks; own checks pass
@@ -808,3 +820,17 @@ that the own checks and worst-path sessions read is linked as
      - 52,895 (A0), 52,899 (B0), 53,301 (base and revision 1), 53,518
        (derivative)
      - release-1.4.rst, excerpts ``release-1.4-*.txt``
+   * - ``tap-paths``
+     - layout of ``cf73e3d`` (revision 1) with the extraction of ``1g2-m1``,
+       script of ``3aaec40``
+     - every path through revision 1's read tap: 216, all from 12
+       ``s_axi_araddr`` inputs to 3 read data registers, none to an output
+       port; the bad case (the port net of ``rst_n``) fails; the pending row
+       of the read tap removed
+     - +3.2
+     - not read
+     - not read
+     - not read
+     - not read
+     - 53,301
+     - 1g2-m1.rst, section The attempts before
