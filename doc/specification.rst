@@ -839,8 +839,11 @@ stands below the walker channel, the rewrite above and beside the
 encapsulation row, and the result skid buffer (eight 320-bit entries) at the
 east edge beside the result pins, so the 320-bit bus crosses no memory. The
 band below the session row holds the session gather and the lookup queue, and
-the south-west the AXI4-Lite slave, command queue and update engine. The
-first placement kept this floorplan (run ``rect-place``).
+the south band the AXI4-Lite slave, command queue and update engine, which
+the placer draws from their pins at the west end toward the tables (their
+registers' median at x of about 223 um, with more than 150 ps to spare on
+their port paths). The first placement kept this floorplan (run
+``rect-place``).
 
 The grid, trees and scan follow the L's: M5 and M6 straps over logic and
 memories, M7 straps as the supply pins, the ``clk`` tree from the north pin
