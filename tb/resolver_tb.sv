@@ -389,9 +389,9 @@ module resolver_tb;
       if (s_axi_arready === 1'b1 && s_axi_rvalid === 1'b1)
         fail("s_axi_arready is high while read data is waiting");
       if (b_quiet && s_axi_bvalid !== 1'b0)
-        fail("s_axi_bvalid is high after the reset acted and before a new write");
+        fail("s_axi_bvalid is high after s_axi_aresetn was sampled low and before a new write");
       if (r_quiet && s_axi_rvalid !== 1'b0)
-        fail("s_axi_rvalid is high after the reset acted and before a new read");
+        fail("s_axi_rvalid is high after s_axi_aresetn was sampled low and before a new read");
     end
 
     // responses
@@ -434,6 +434,12 @@ module resolver_tb;
     end
 
     if (high_now == 2) axi_in_reset = 1'b0;
+    // the AXI specification asks for BVALID and RVALID low during reset, so they fall at the first edge
+    // at which the reset is sampled
+    if (low_now == 1) begin
+      b_quiet = 1'b1;
+      r_quiet = 1'b1;
+    end
     if (low_now == 2) begin
       axi_in_reset = 1'b1;
       b_expected.delete();
@@ -1540,11 +1546,34 @@ module resolver_tb;
     wait_commands_done();
   endtask
 
+  // a write response and read data wait when s_axi_aresetn falls
+  task automatic response_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_write(DATA0, 32'h0, 4'hF, OKAY, done);
+    fork
+      axi_read(DATA1, data, response, done);
+      begin
+        repeat (3) aclk_step();
+        if (s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1) fail("no write response and read data waited before the reset");
+        axi_reset(1'b0);
+      end
+    join
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    repeat (3) aclk_step();
+  endtask
+
   task automatic test_axi();
     case_name = "axi";
     cycle_limit = 10000;
     load_results();
     start_up();
+    response_reset();
     run_program("registers");
     read_walkers();
     held_write(1'b1, 32'h5A5A_0F0F, 4'b1011);
