@@ -209,8 +209,10 @@ module resolver_axi_slave
       b_valid_next = {1'b0, b_valid[B_DEPTH-1:1]};
   end
 
+  // the AXI4-Lite rule wants BVALID and RVALID low during reset, so the response queue and the read data
+  // flag clear at the first edge at which the port is sampled low, not only when the registered reset acts
   always_ff @(posedge aclk) begin
-    if (reset_q)
+    if (reset_q || !s_axi_aresetn)
       b_valid <= '0;
     else
       b_valid <= b_valid_next;
@@ -292,13 +294,17 @@ module resolver_axi_slave
   end
 
   always_ff @(posedge aclk) begin
-    if (reset_q) begin
-      r_valid    <= 1'b0;
+    if (reset_q || !s_axi_aresetn)
+      r_valid <= 1'b0;
+    else
+      r_valid <= r_valid_next;
+  end
+
+  always_ff @(posedge aclk) begin
+    if (reset_q)
       ar_ready_q <= 1'b0;
-    end else begin
-      r_valid    <= r_valid_next;
+    else
       ar_ready_q <= !r_valid_next;
-    end
   end
 
   always_ff @(posedge aclk) begin
