@@ -243,6 +243,11 @@ They are registered, fall at the second rising edge of ``aclk`` at which
 ``s_axi_aresetn`` is sampled low, and rise again only after the ``aclk``
 domain has left reset. A beat offered before that edge, while the reset is
 already low, breaks the AXI rule and may be taken or lost.
+``s_axi_bvalid`` and ``s_axi_rvalid`` fall at the first rising edge of
+``aclk`` at which ``s_axi_aresetn`` is sampled low, as the AXI specification
+asks of a slave during reset; a write response or read data that waited
+then is dropped. Both stay low until a write or read is taken after the
+release.
 
 Registers
 ~~~~~~~~~
@@ -536,7 +541,9 @@ Reset behaviour
    * - ``s_axi_aresetn`` alone
      - Unaffected.
      - Registers, staging data, source MAC, command queue and pending
-       responses are cleared. Readies are low.
+       responses are cleared. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+       from the first edge at which the reset is sampled, the readies from
+       the second.
      - Abandoned. Commands in the queue are lost, as the reset of an AXI
        slave implies.
    * - Both

@@ -287,7 +287,11 @@ Resets
 domain. Both are active low and synchronous to their own clock. Each unit
 registers its domain's reset port once and resets its control state from that
 register, so the port drives a few dozen registers and the reset acts at the
-second edge at which the port is low. Datapath registers are not reset. Table
+second edge at which the port is low. The one exception is the AXI4-Lite
+slave's write response queue and read data flag, which also clear at an edge
+at which ``s_axi_aresetn`` itself is low, so that ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low from the first edge at which the reset is sampled,
+as the AXI specification asks of a slave during reset. Datapath registers are not reset. Table
 contents survive both resets.
 
 The minimum length of either reset is two ``aclk`` cycles (four ``clk``

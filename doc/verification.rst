@@ -113,8 +113,9 @@ Rules checked in every cycle
        the second edge after its release, ``s_axi_arready`` low while read
        data waits
      - per edge
-   * - ``s_axi_bvalid`` and ``s_axi_rvalid`` low after the reset acted until a
-       new access, responses held until taken, responses in write order
+   * - ``s_axi_bvalid`` and ``s_axi_rvalid`` low from the first edge at which
+       ``s_axi_aresetn`` is sampled low until a new access, responses held
+       until taken, responses in write order
      - per edge and assertion
    * - The master's own valids and payloads held until taken
      - assertion
@@ -256,6 +257,7 @@ with revision 1's responses and ``INFO`` value, and adds ``readonly``.
        every response entry holds both. A read held while a second waits,
        writes in consecutive cycles. With ``rst_n`` held, four queued
        commands must show in ``STATUS`` and no further write may be taken.
+       A write response and read data waiting when ``s_axi_aresetn`` falls.
      -
      - 870
      - 0.01
