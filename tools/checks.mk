@@ -79,3 +79,24 @@ bench-rate-fails:
 	  grep -q '^ERROR.*_per_kcycle is' $(RATE_BAD)/$$test.log || { echo "$$test failed on no rate"; exit 1; }; \
 	  ! grep '^ERROR' $(RATE_BAD)/$$test.log | grep -v '_per_kcycle is' || { echo "$$test failed on more than its rates"; exit 1; }; \
 	done
+
+# the figures that the interface and specification state, measured on the RTL; a figure given as
+# DOC_PROBES_ARGS=+expect_NAME=VALUE replaces the stated one, and the run must then fail
+DOC_PROBES ?= build/docs-probe
+.PHONY: doc-probes
+doc-probes:
+	@mkdir -p $(DOC_PROBES)
+	printf '%s\n' $(RTL) $(filter %.sv,$(SIM_MODELS)) tests/probes/doc_probes_tb.sv > $(DOC_PROBES)/files.f
+	echo '-v $(filter %.v,$(SIM_MODELS))' >> $(DOC_PROBES)/files.f
+	$(SIMULATE) -f $(DOC_PROBES)/files.f --top doc_probes_tb $(DOC_PROBES_ARGS) > $(DOC_PROBES)/probes.log 2>&1 \
+	  || { grep -E '^(FAIL|ERROR|DOC PROBES)' $(DOC_PROBES)/probes.log || tail -20 $(DOC_PROBES)/probes.log; exit 1; }
+	@grep -E '^(FIGURE|INFO)' $(DOC_PROBES)/probes.log
+	@grep -x 'DOC PROBES PASS' $(DOC_PROBES)/probes.log
+
+# the probes turn down a document that states a two-level latency one cycle short
+.PHONY: doc-probes-fails
+doc-probes-fails:
+	! $(MAKE) --no-print-directory doc-probes DOC_PROBES=$(DOC_PROBES)/bad DOC_PROBES_ARGS=+expect_latency_two_level=25 \
+	  > /dev/null 2>&1
+	grep -q '^FAIL latency_two_level 26 ' $(DOC_PROBES)/bad/probes.log
+	@echo "doc probes turned down a latency of 25 cycles"
