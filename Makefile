@@ -186,7 +186,7 @@ designs:
 designs-check: designs
 	git diff --exit-code --stat -- designs
 
-ci: tools-check model-check designs-check function function-m1 function-derivatives ci-flow
+ci: tools-check model-check designs-check doc-probes doc-probes-fails function function-m1 function-derivatives ci-flow
 	$(foreach grade,$(SPEED_GRADES),$(MAKE) --no-print-directory ci-flow GRADE=$(grade) &&) true
 	$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory ci-flow DERIVATIVE=$(derivative) &&) true
 

@@ -30,9 +30,10 @@ Clocks and resets
      - Reset of the ``aclk`` domain, active low, synchronous to ``aclk``.
 
 Each reset must be held low for at least 2 ``aclk`` cycles (4 ``clk``
-cycles). It acts at the second rising edge of its own clock at which it is
-sampled low, and is released at the second rising edge at which it is
-sampled high. Table contents survive both resets.
+cycles) and, once it has risen, high for at least 2 cycles of its own clock
+before it falls again. It acts at the second rising edge of its own clock at
+which it is sampled low, and is released at the second rising edge at which
+it is sampled high. Table contents survive both resets.
 
 Lookup request
 --------------
@@ -149,7 +150,8 @@ The prefix is laid out in this order, with zero bytes after the last field:
      - Destination MAC, from the encapsulation record
      - always
    * - 6
-     - Source MAC, from ``SRC_MAC_HI`` and ``SRC_MAC_LO``
+     - Source MAC, from ``SRC_MAC_HI`` and ``SRC_MAC_LO`` (bits 47:40 are the
+       first byte)
      - always
    * - 4
      - First tag
@@ -232,17 +234,20 @@ depend on the valid signals in the same cycle, because the port budgets of
 output port within one ``aclk`` cycle. The slave can take one write in every
 ``aclk`` cycle. Its readies fall while four write responses are waiting, and
 while the command queue is full, for every write. Write responses are returned
-in order.
+in order: each is offered in the ``aclk`` cycle after its write is performed,
+or, while older responses wait, in the cycle after the last of them is taken.
 
 One read is outstanding at a time. ``s_axi_arready`` is high while no read
-data is waiting, and read data is held until taken.
+data is waiting. Read data is offered in the ``aclk`` cycle after its address
+is taken and is held until taken.
 
 A master holds its valid signals low while ``s_axi_aresetn`` is low, as the
 AXI specification requires, so the readies need no gate on the reset port.
-They are registered, fall at the second rising edge of ``aclk`` at which
-``s_axi_aresetn`` is sampled low, and rise again only after the ``aclk``
-domain has left reset. A beat offered before that edge, while the reset is
-already low, breaks the AXI rule and may be taken or lost.
+They are registered and fall at the second rising edge of ``aclk`` at which
+``s_axi_aresetn`` is sampled low. A beat offered before that edge, while the
+reset is already low, breaks the AXI rule and may be taken or lost. They rise
+at the edge that releases the ``aclk`` domain, the second rising edge at which
+``s_axi_aresetn`` is sampled high.
 ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at the first rising edge of
 ``aclk`` at which ``s_axi_aresetn`` is sampled low, as the AXI specification
 asks of a slave during reset; a write response or read data that waited
@@ -262,7 +267,7 @@ Registers
    * - 0x000
      - ``DATA0``
      - RW
-     - Staging data, bits 31:0 of a record. Byte strobes apply.
+     - Staging data, bits 31:0 of a record.
    * - 0x004
      - ``DATA1``
      - RW
@@ -278,7 +283,8 @@ Registers
    * - 0x010
      - ``COMMAND``
      - W
-     - [31] go, [29:28] table, [13:0] index. Reads return 0.
+     - [31] go, [29:28] table, [13:0] index; other bits are ignored. Reads
+       return 0.
    * - 0x014
      - ``STATUS``
      - R
@@ -286,7 +292,7 @@ Registers
    * - 0x018
      - ``SRC_MAC_LO``
      - RW
-     - Source MAC bits 31:0. Byte strobes apply.
+     - Source MAC bits 31:0.
    * - 0x01C
      - ``SRC_MAC_HI``
      - RW
@@ -296,9 +302,14 @@ Registers
      - R
      - [7:0] number of walkers, [11:8] revision of the register map.
 
+Byte strobes apply to every read-write register, and in ``SRC_MAC_HI`` to
+bytes 0 and 1. A write changes only the bytes whose strobe is set.
+
 Every other address, including an address that is not a multiple of four,
 returns SLVERR (``2'b10``): a write there has no effect and a read returns 0.
-All registers reset to 0 on ``s_axi_aresetn``.
+All registers reset to 0 on ``s_axi_aresetn`` but ``STATUS`` bit 0, which
+survives it: a fence that the update engine has reached stays busy until its
+older lookups have made their encapsulation read.
 
 Revisions of the register map
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -374,6 +385,8 @@ ignored for ``COMMAND``.
 "Writes" counts the AXI4-Lite writes that software needs for one update, and
 "Slots" the update slots that the update uses. Commands are executed one at a
 time in the order written. Index bits above the table's width are ignored.
+With ``rst_n`` high, a command leaves the queue within 7 ``aclk`` cycles of
+reaching its head, an encapsulation update within 14.
 
 The fence sets ``STATUS`` bit 0 when its command write is taken. The bit
 clears once every table write enqueued before the fence is done and every
@@ -391,7 +404,9 @@ passed (one slot period of 8 ``clk`` cycles, and the register that carries the
 queue head into the ``clk`` domain), 2 to return its completion and remove it
 from the queue, and 1 for the read. Every older lookup makes its
 encapsulation read before its result is offered, so once that result is out
-the lookups add nothing to the bound.
+the lookups add nothing to the bound. A fence whose older lookups ``rst_n``
+discards no longer waits for them, and the bound then runs from the release
+of ``rst_n``.
 
 Record formats
 --------------
@@ -540,10 +555,10 @@ Reset behaviour
        is applied exactly once in effect.
    * - ``s_axi_aresetn`` alone
      - Unaffected.
-     - Registers, staging data, source MAC, command queue and pending
-       responses are cleared. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
-       from the first edge at which the reset is sampled, the readies from
-       the second.
+     - Registers (but ``STATUS`` bit 0, see Registers), staging data, source
+       MAC, command queue and pending responses are cleared.
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the first edge at
+       which the reset is sampled, the readies from the second.
      - Abandoned. Commands in the queue are lost, as the reset of an AXI
        slave implies.
    * - Both

@@ -97,14 +97,17 @@ Pipeline and latency
    * - Walker, two levels
      - 10
    * - Completion register, arbiter, result write and commit
-     - 3
+     - 5
    * - Rewrite: collector read, encapsulation read, merge, output buffer
      - 5
 
-A two-level lookup takes about 24 cycles from request to result. An entry is
-held in the collector for about 19 of them, well below its 32 entries, so the
-collector does not limit throughput. The lookup queue's eight credits cover
-the five cycles from issue to the queue with three to spare.
+The table follows a two-level lookup alone from the edge at which its request
+is taken: its result is first offered 26 cycles after that edge and can be
+taken at the next. A one-level lookup's result is first offered 21 cycles
+after that edge, and each further level adds 5. An entry is held in the
+collector for 20 of the cycles, from issue to commit, well below its 32
+entries, so the collector does not limit throughput. The lookup queue's eight
+credits cover the five cycles from issue to the queue with three to spare.
 
 Resolution level
 ~~~~~~~~~~~~~~~~
@@ -187,7 +190,8 @@ With W walkers, two-level lookups need 10 walker cycles each, so 12 walkers
 would carry 1.2 lookups per cycle, and the 16 that are built carry 1.6. The
 margin goes to bank contention and update slots. One-level lookups need 5 walker cycles. The measured targets, in
 phases in which every lookup has the same depth and the result is always
-ready, are:
+ready, over tables laid out as advised under Read combining and the
+bank-spread condition, are:
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +217,9 @@ in the run records gave 31,186 and 38,088 cells after synthesis and 42,414 and
 50,371 after placement, so the block is built with 16 walkers and the planned
 size stands. Each walker
 with its crossbar share is about 970 cells after synthesis. A chain of three or four levels takes 15 or 20
-walker cycles, so such lookups run at W/15 or W/20 per cycle, and the lookup
-queue and admission credits hold the rest back without loss.
+walker cycles, so without bank contention such lookups run at W/15 or W/20
+per cycle, and the lookup queue and admission credits hold the rest back
+without loss.
 
 Table updates
 -------------
