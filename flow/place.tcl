@@ -30,6 +30,38 @@ set_dont_touch [get_nets -of_objects [get_ports {rst_n req_ready}]]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $ready_buffer -filter "direction == input"]]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $reset_buffer -filter "direction == output"]]
 
+# the nets between the two buffers as well, since synthesis may leave inverters on the path
+proc nets_back_to {net stop depth} {
+  if {$net eq $stop} {
+    return [list $net]
+  }
+  set driver [$net getFirstOutput]
+  if {$depth == 0 || $driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+    return {}
+  }
+  set found {}
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found {*}[nets_back_to [$iterm getNet] $stop [expr {$depth - 1}]]
+    }
+  }
+  if {[llength $found]} {
+    lappend found $net
+  }
+  return $found
+}
+set block [ord::get_db_block]
+set ready_input [[[[[[$block findBTerm req_ready] getNet] getFirstOutput] getInst] findITerm A] getNet]
+set reset_output [[[[lindex [[[$block findBTerm rst_n] getNet] getITerms] 0] getInst] findITerm Y] getNet]
+set path_nets [lsort -unique [nets_back_to $ready_input $reset_output 6]]
+if {![llength $path_nets]} {
+  error "no path from the rst_n buffer to the req_ready buffer"
+}
+foreach net $path_nets {
+  $net setDoNotTouch 1
+}
+puts "rst_n to req_ready: [llength $path_nets] nets kept as they are"
+
 repair_design
 read_sdc $::env(SDC)
 detailed_placement
