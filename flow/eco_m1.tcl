@@ -225,20 +225,30 @@ proc feeds_register_data {iterm register} {
   return 0
 }
 
-proc loads_to_move {block target kept} {
-  set keep_register [expr {$kept eq "" ? "" : [register_inst $block $kept]}]
+# a buffer on the path into the kept register's data pin may feed other loads too (timing repair shares
+# one buffer between both), so its own loads are searched as well
+proc net_loads_to_move {net keep_register} {
   set loads {}
-  foreach iterm [[source_net $block $target] getITerms] {
+  foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"
         || [regexp {^spare_\d+_\d+$} [[$iterm getInst] getName]]} {
       continue
     }
     if {$keep_register ne "" && [feeds_register_data $iterm $keep_register]} {
+      set inst [$iterm getInst]
+      if {$inst ne $keep_register} {
+        lappend loads {*}[net_loads_to_move [output_net $inst] $keep_register]
+      }
       continue
     }
     lappend loads $iterm
   }
   return $loads
+}
+
+proc loads_to_move {block target kept} {
+  set keep_register [expr {$kept eq "" ? "" : [register_inst $block $kept]}]
+  return [net_loads_to_move [source_net $block $target] $keep_register]
 }
 
 proc centre {points} {
@@ -459,18 +469,21 @@ foreach {gate kind inputs at} $patch {
 }
 
 # the patch's outputs to their loads
+set lost_pins {}
 foreach {move target output kept} $moves {
   set net [dict get $gates $output net]
   if {$move eq "register"} {
     set iterm [data_point $block $target]
     note_change [$iterm getNet] lost
+    dict lappend lost_pins [[$iterm getNet] getName] $iterm
     $iterm disconnect
     $iterm connect $net
     continue
   }
-  set source [source_net $block $target]
   set moved 0
   foreach iterm [loads_to_move $block $target $kept] {
+    note_change [$iterm getNet] lost
+    dict lappend lost_pins [[$iterm getNet] getName] $iterm
     $iterm disconnect
     $iterm connect $net
     incr moved
@@ -478,21 +491,238 @@ foreach {move target output kept} $moves {
   if {!$moved} {
     error "no load of $target was moved to $output"
   }
-  note_change $source lost
   puts "$target: $moved loads moved to eco_m1_$output"
 }
 
+# a wire as single pieces: a segment, a via or a patch, each with its layer and its boxes on every layer it
+# touches. Only the flat form that the router writes is read
+proc wire_pieces {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set pieces {}
+  set point {}
+  while {1} {
+    set op [$decoder next]
+    switch $op {
+      0 {
+        set layer [$decoder getLayer]
+        set point {}
+      }
+      4 {
+        set next [$decoder getPoint]
+        if {[llength $point]} {
+          lassign $point x1 y1
+          lassign $next x2 y2
+          set half [expr {[$layer getWidth] / 2}]
+          set box [list $layer [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+            [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+          lappend pieces [dict create kind segment layer $layer points [list $point $next] boxes [list $box]]
+        }
+        set point $next
+      }
+      6 - 7 {
+        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign $point x y
+        set boxes [lmap box [$via getBoxes] {list [$box getTechLayer] [expr {[$box xMin] + $x}] \
+          [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]}]
+        lappend pieces [dict create kind [expr {$op == 6 ? "via" : "techvia"}] layer $layer points [list $point] \
+          via $via boxes $boxes]
+        set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+      }
+      8 {
+        lassign [$decoder getRect] dx1 dy1 dx2 dy2
+        lassign $point x y
+        lappend pieces [dict create kind rect layer $layer points [list $point] offsets [list $dx1 $dy1 $dx2 $dy2] \
+          boxes [list [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]]]
+      }
+      9 - 10 {}
+      12 {
+        break
+      }
+      default {
+        error "[$net getName]: wire record $op (a junction, an extension or a rule) is not read here"
+      }
+    }
+  }
+  return $pieces
+}
+
+proc boxes_touch {a b} {
+  lassign $a layer_a ax1 ay1 ax2 ay2
+  lassign $b layer_b bx1 by1 bx2 by2
+  return [expr {$layer_a eq $layer_b && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+
+proc pieces_touch {a b} {
+  foreach box_a [dict get $a boxes] {
+    foreach box_b [dict get $b boxes] {
+      if {[boxes_touch $box_a $box_b]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# a pin's boxes: its bounding box on each layer of its shapes
+proc pin_boxes {iterm} {
+  set bbox [$iterm getBBox]
+  set layers {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      dict set layers [$box getTechLayer] 1
+    }
+  }
+  return [lmap layer [dict keys $layers] {list $layer [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]}]
+}
+
+proc touches_pin {piece iterm} {
+  foreach box [dict get $piece boxes] {
+    foreach pin [pin_boxes $iterm] {
+      if {[boxes_touch $box $pin]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# whether the pieces still join every pin
+proc pins_joined {pieces iterms} {
+  if {![llength $iterms]} {
+    return 1
+  }
+  set reached {}
+  set queue {}
+  foreach index [lsearch -all -exact [lmap piece $pieces {touches_pin $piece [lindex $iterms 0]}] 1] {
+    dict set reached $index 1
+    lappend queue $index
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue index]
+    for {set other 0} {$other < [llength $pieces]} {incr other} {
+      if {![dict exists $reached $other] && [pieces_touch [lindex $pieces $index] [lindex $pieces $other]]} {
+        dict set reached $other 1
+        lappend queue $other
+      }
+    }
+  }
+  foreach iterm [lrange $iterms 1 end] {
+    set found 0
+    dict for {index flag} $reached {
+      if {[touches_pin [lindex $pieces $index] $iterm]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# a net that lost pins but has wires from V4 up keeps them: the branch that led to the lost pins alone is cut
+# back, piece by piece from each lost pin, while the other pins stay joined, and must lie on M1 to M4.
+# The net keeps the rest of its wiring and is not routed again
+proc trim_wire {net lost} {
+  global layers_held
+  set pieces [wire_pieces $net]
+  set kept_pins [$net getITerms]
+  if {[llength [$net getBTerms]]} {
+    error "[$net getName] is a port net, which the change may not cut"
+  }
+  set removed {}
+  set candidates {}
+  foreach iterm $lost {
+    for {set index 0} {$index < [llength $pieces]} {incr index} {
+      if {[touches_pin [lindex $pieces $index] $iterm]} {
+        lappend candidates $index
+      }
+    }
+  }
+  while {[llength $candidates]} {
+    set candidates [lassign $candidates index]
+    if {[dict exists $removed $index]} {
+      continue
+    }
+    set piece [lindex $pieces $index]
+    if {[lsearch -exact [lmap iterm $kept_pins {touches_pin $piece $iterm}] 1] >= 0} {
+      continue
+    }
+    set rest {}
+    for {set other 0} {$other < [llength $pieces]} {incr other} {
+      if {$other != $index && ![dict exists $removed $other]} {
+        lappend rest [lindex $pieces $other]
+      }
+    }
+    if {![pins_joined $rest $kept_pins]} {
+      continue
+    }
+    set layers [lmap box [dict get $piece boxes] {[lindex $box 0] getName}]
+    if {[llength [lmap layer $layers {expr {$layer in $layers_held ? $layer : [continue]}}]]} {
+      error "[$net getName]: the branch to its lost pins reaches [join $layers], which stay as they are"
+    }
+    dict set removed $index 1
+    for {set other 0} {$other < [llength $pieces]} {incr other} {
+      if {![dict exists $removed $other] && [pieces_touch $piece [lindex $pieces $other]]} {
+        lappend candidates $other
+      }
+    }
+  }
+  for {set index 0} {$index < [llength $pieces]} {incr index} {
+    foreach iterm $lost {
+      if {![dict exists $removed $index] && [touches_pin [lindex $pieces $index] $iterm]} {
+        error "[$net getName] still reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName] after the cut"
+      }
+    }
+  }
+
+  odb::dbWire_destroy [$net getWire]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  for {set index 0} {$index < [llength $pieces]} {incr index} {
+    if {[dict exists $removed $index]} {
+      continue
+    }
+    set piece [lindex $pieces $index]
+    $encoder newPath [dict get $piece layer] ROUTED
+    foreach point [dict get $piece points] {
+      $encoder addPoint {*}$point
+    }
+    switch [dict get $piece kind] {
+      via {
+        $encoder addVia [dict get $piece via]
+      }
+      techvia {
+        $encoder addTechVia [dict get $piece via]
+      }
+      rect {
+        $encoder addRect {*}[dict get $piece offsets]
+      }
+    }
+  }
+  $encoder end
+  return [dict size $removed]
+}
+
 # the wiring of a changed net: one that lost pins or is new is routed again on M1 to M4, so its old wires
-# must lie there; one that only gained pins keeps its wires and gains a branch
+# must lie there, but for a net with wires from V4 up, which is cut back (trimmed); one that only gained pins
+# keeps its wires and gains a branch
 set report [open $build/changed_nets.txt w]
 dict for {name kind} $changed {
   set net [$block findNet $name]
   set layers [wire_layers $net]
   set high [lmap layer $layers {expr {$layer in $layers_held ? $layer : [continue]}}]
   if {$kind eq "lost" && [llength $high]} {
-    error "$name loses pins and has wires on [join $high], which stay as they are"
-  }
-  if {$kind ne "gained" && [$net getWire] ne "NULL"} {
+    if {[lsearch -index 0 $added $name] >= 0} {
+      error "$name loses pins, gains others and has wires on [join $high]"
+    }
+    set count [trim_wire $net [dict get $lost_pins $name]]
+    puts "$name: cut back by $count pieces of wire, keeps its wires on [join $high]"
+    set kind trimmed
+  } elseif {$kind ne "gained" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   puts $report "$name $kind $layers"

@@ -50,10 +50,11 @@ proc special_wires {net} {
   return $count
 }
 
-# held nets
+# held nets, the cut-back (trimmed) ones among them, which keep the rest of their wiring
 set held 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $changed $name] && [dict get $changed $name] ne "trimmed")} {
     continue
   }
   special_wires $net

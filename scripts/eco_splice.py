@@ -2,8 +2,9 @@
 """Put the changed nets' new wiring, routed in a scratch copy, into the patched layout (DEF).
 
 A net that lost pins or is new takes the scratch copy's wiring in place of its own, which the patch removed.
-A net that only gained pins keeps its wiring and gains the scratch copy's, which is its new branch. Every other
-net, and every other section, stays as the patched layout has it, byte for byte."""
+A net that only gained pins keeps its wiring and gains the scratch copy's, which is its new branch. A net that was
+cut back (trimmed) keeps the patched layout's wiring. Every other net, and every other section, stays as the
+patched layout has it, byte for byte."""
 
 import argparse
 import pathlib
@@ -47,7 +48,7 @@ def main():
     changed = {}
     for line in pathlib.Path(args.changed).read_text().splitlines():
         words = line.split()
-        if len(words) < 2 or words[1] not in ("lost", "gained", "new"):
+        if len(words) < 2 or words[1] not in ("lost", "gained", "new", "trimmed"):
             raise ValueError(f"{args.changed}: cannot read '{line}'")
         changed[words[0]] = words[1]
 
@@ -56,6 +57,12 @@ def main():
     for name, kind in sorted(changed.items()):
         if name not in patched:
             failures.append(f"{name} is not a net of {args.patched}")
+            continue
+        if kind == "trimmed":
+            if not routing(patched[name][2])[1]:
+                failures.append(f"{name} was cut back but has no wiring in {args.patched}")
+            else:
+                print(f"{name}: trimmed, keeps its wiring")
             continue
         if name not in routed:
             failures.append(f"{name} is not a regular net of {args.routed}")
