@@ -30,7 +30,7 @@ set_dont_touch [get_nets -of_objects [get_ports {rst_n req_ready}]]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $ready_buffer -filter "direction == input"]]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $reset_buffer -filter "direction == output"]]
 
-# the nets between the two buffers as well, since synthesis may leave inverters on the path
+# and every net between the two buffers, should the path hold more than the AND gate
 proc nets_back_to {net stop depth} {
   if {$net eq $stop} {
     return [list $net]

@@ -10,7 +10,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set_thread_count $threads
 
+# the timing-driven placer buffers the nets it finds slow, and on the 79 ps path from rst_n to req_ready it
+# left two inverters behind the AND gate that it saw as too weak; the placement stage holds that path
+set ready_net [get_nets -of_objects [get_ports req_ready]]
+set_dont_touch $ready_net
 global_placement -timing_driven -density $place_density
+unset_dont_touch $ready_net
 if {$spare_pitch > 0} {
   source $flow/spare_cells.tcl
 }
