@@ -247,8 +247,9 @@ Memories' typical timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The memories have a typical Liberty view only. The block's timing uses it
-at SS, TT and FF with a cell derate of 0.90 early and 1.10 late, so every
-figure that rests on a memory's own arcs is an estimate.
+at SS, TT and FF with a delay derate of 0.90 early and 1.10 late and a check
+derate of 1.10 on setup and hold (55 ps each), so every figure that rests on
+a memory's own arcs is an estimate.
 
 .. list-table:: Sign-off slack of the worst path through a memory, functional mode (ps)
    :header-rows: 1

@@ -396,8 +396,9 @@ Timing targets
 
 Setup and hold are signed off at SS (0.63 V, 100 C) and hold also at FF, with
 5% OCV derates on cells and nets. The macros have only a typical timing view
-(218 ps clock to output, 50 ps setup and hold), which sign-off derates by 10%,
-so every figure that rests on them is an estimate.
+(218 ps clock to output, 50 ps setup and hold), which sign-off derates by 10%:
+the clock to output 0.90 early and 1.10 late, and the setup and hold checks
+1.10 (55 ps). Every figure that rests on them is an estimate.
 
 The tightest paths of the plan are these:
 
@@ -785,8 +786,9 @@ times every path of the tap again, and the worst, ``s_axi_araddr[0]`` to
 Only wires and vias of M1 to M4 (V1 to V3) change. V4 and above, with the
 AXI4-Lite pins and clock trunks on M5 and the memory buses on M6 and M7,
 stay as in the base, and so do the cells, the clock tree, the grid, the
-pins and the outline. A changed net whose wires reach M5 or above keeps them
-and gains only a branch. The revision is signed off as a whole layout under
+pins and the outline. A changed net whose wires reach M5 or above keeps them.
+It gains only a branch, or loses only the branch that led to its moved pins,
+which must lie on M1 to M4. The revision is signed off as a whole layout under
 the level ``resolver_1g2_m1``, with the grade's locked limits and a frozen
 comparison against the base's final layout.
 
