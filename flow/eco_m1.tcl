@@ -96,8 +96,8 @@ proc wire_layers {net} {
   return [lsort [dict keys $layers]]
 }
 
-# where a term is ORed into a register's next value: its data pin, or back through the buffers and OR gates
-# that alone feed it, the nearest pin whose net lies on M1 to M4, since that net is routed again
+# where a term is ORed into a register's next value: its data pin, or back through the buffers, OR gates and
+# AND-OR gates that alone feed it, the nearest pin whose net lies on M1 to M4, since that net is routed again
 proc low_net {net} {
   global layers_held
   set high [lmap layer [wire_layers $net] {expr {$layer in $layers_held ? $layer : [continue]}}]
@@ -122,12 +122,24 @@ proc data_point {block name} {
       set iterm [$inst findITerm A]
       continue
     }
-    if {![regexp {^OR\d} $master]} {
+    # an OR gate's inputs, and those of an AND-OR gate that stand alone in their group (AO221's C), are
+    # ORed straight into its output
+    if {![regexp {^(OR|AO)\d} $master]} {
       error "the data of $name comes from $master [$inst getName] on wires above M4"
     }
+    set inputs [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
+    if {[string match AO* $master]} {
+      set groups {}
+      foreach input $inputs {
+        dict incr groups [string index [[$input getMTerm] getName] 0]
+      }
+      set inputs [lmap input $inputs {
+        expr {[dict get $groups [string index [[$input getMTerm] getName] 0]] == 1 ? $input : [continue]}
+      }]
+    }
     set iterm ""
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [low_net [$input getNet]]} {
+    foreach input $inputs {
+      if {[low_net [$input getNet]]} {
         set iterm $input
         break
       }
@@ -622,13 +634,27 @@ proc pins_joined {pieces iterms} {
   return 1
 }
 
-# a net that lost pins but has wires from V4 up keeps them: the branch that led to the lost pins alone is cut
-# back, piece by piece from each lost pin, while the other pins stay joined, and must lie on M1 to M4.
-# The net keeps the rest of its wiring and is not routed again
-proc trim_wire {net lost} {
+proc held_piece {piece} {
   global layers_held
+  foreach box [dict get $piece boxes] {
+    if {[[lindex $box 0] getName] in $layers_held} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# a net that lost pins but has wires from V4 up keeps them: the branch that led to the lost pins alone is cut
+# back on M1 to M4, piece by piece from each lost pin, while the other pins stay joined. Where the branch
+# came down from V4 or above, that part stays as a stub. The net keeps the rest of its wiring
+proc trim_wire {net lost} {
+  global layers_held added
   set pieces [wire_pieces $net]
-  set kept_pins [$net getITerms]
+  # pins that the net gains have no wire yet
+  set new_pins [lmap entry $added {expr {[lindex $entry 0] eq [$net getName] ? [join [lrange $entry 1 2] /] : [continue]}}]
+  set kept_pins [lmap iterm [$net getITerms] {
+    expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $new_pins ? [continue] : $iterm}
+  }]
   if {[llength [$net getBTerms]]} {
     error "[$net getName] is a port net, which the change may not cut"
   }
@@ -659,9 +685,19 @@ proc trim_wire {net lost} {
     if {![pins_joined $rest $kept_pins]} {
       continue
     }
-    set layers [lmap box [dict get $piece boxes] {[lindex $box 0] getName}]
-    if {[llength [lmap layer $layers {expr {$layer in $layers_held ? $layer : [continue]}}]]} {
-      error "[$net getName]: the branch to its lost pins reaches [join $layers], which stay as they are"
+    # the branch's wires from V4 up stay as a stub, with the M1 to M4 pieces that land on them
+    if {[held_piece $piece]} {
+      continue
+    }
+    set landing 0
+    foreach other $rest {
+      if {[held_piece $other] && [pieces_touch $piece $other]} {
+        set landing 1
+        break
+      }
+    }
+    if {$landing} {
+      continue
     }
     dict set removed $index 1
     for {set other 0} {$other < [llength $pieces]} {incr other} {
@@ -708,20 +744,18 @@ proc trim_wire {net lost} {
 }
 
 # the wiring of a changed net: one that lost pins or is new is routed again on M1 to M4, so its old wires
-# must lie there, but for a net with wires from V4 up, which is cut back (trimmed); one that only gained pins
-# keeps its wires and gains a branch
+# must lie there, but for a net with wires from V4 up, which is cut back; one that gained pins keeps its
+# wires and gains a branch
 set report [open $build/changed_nets.txt w]
 dict for {name kind} $changed {
   set net [$block findNet $name]
   set layers [wire_layers $net]
   set high [lmap layer $layers {expr {$layer in $layers_held ? $layer : [continue]}}]
   if {$kind eq "lost" && [llength $high]} {
-    if {[lsearch -index 0 $added $name] >= 0} {
-      error "$name loses pins, gains others and has wires on [join $high]"
-    }
     set count [trim_wire $net [dict get $lost_pins $name]]
     puts "$name: cut back by $count pieces of wire, keeps its wires on [join $high]"
-    set kind trimmed
+    # one that gained other pins as well then gains its branch as any other
+    set kind [expr {[lsearch -index 0 $added $name] >= 0 ? "gained" : "trimmed"}]
   } elseif {$kind ne "gained" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

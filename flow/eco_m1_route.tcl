@@ -62,30 +62,71 @@ foreach net [$block getNets] {
   incr held
 }
 
+# the point of a net's wire on M2 to M4 nearest a place, as a layer and a box of the wire's width there
+proc nearest_wire_point {net x y} {
+  set best {}
+  set best_distance {}
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M2 M3 M4}} {
+      continue
+    }
+    set box [$shape getBox]
+    set layer [$shape getTechLayer]
+    set half [expr {[$layer getWidth] / 2}]
+    set px [expr {max([$box xMin] + $half, min([$box xMax] - $half, $x))}]
+    set py [expr {max([$box yMin] + $half, min([$box yMax] - $half, $y))}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best [list $layer [expr {$px - $half}] [expr {$py - $half}] [expr {$px + $half}] [expr {$py + $half}]]
+    }
+  }
+  return $best
+}
+
 # a net that only gained pins keeps its wires: here they are its own special wires, and it is routed from
-# its driver to the new pins, so that it gains a branch alone. A branch from the nearest load took a second
-# way into a small input pin that the old wire already reached, beside another net's wire, and broke the
-# end-of-line spacing there
+# a pin placed on the old wire where it passes nearest the new pins, so that it gains a branch alone. A
+# branch from a pin of the net took a second way into that pin beside the old wire's own via, and broke
+# the end-of-line spacing there (from a small input pin, and from a register's output)
 dict for {name kind} $changed {
   if {$kind ne "gained"} {
     continue
   }
   set net [$block findNet $name]
-  special_wires $net
   set new_pins [dict get $added $name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "$name has no cell driver to branch from"
+  set new_terms [lmap iterm [$net getITerms] {
+    expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $new_pins ? $iterm : [continue]}
+  }]
+  set cx 0.0
+  set cy 0.0
+  foreach iterm $new_terms {
+    lassign [$iterm getAvgXY] found x y
+    set cx [expr {$cx + double($x) / [llength $new_terms]}]
+    set cy [expr {$cy + double($y) / [llength $new_terms]}]
   }
+  set point [nearest_wire_point $net [expr {round($cx)}] [expr {round($cy)}]]
+  if {![llength $point]} {
+    error "$name has no wire on M2 to M4 to branch from"
+  }
+  special_wires $net
   foreach iterm [$net getITerms] {
-    if {$iterm ne $driver && "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $new_pins} {
+    if {$iterm ni $new_terms} {
       $iterm disconnect
     }
   }
   foreach bterm [$net getBTerms] {
     $bterm disconnect
   }
-  puts "$name branches from [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  set bterm [odb::dbBTerm_create $net eco_branch_$name]
+  $bterm setSigType SIGNAL
+  $bterm setIoType INPUT
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin {*}$point
+  $bpin setPlacementStatus PLACED
+  puts "$name branches from its wire on [[lindex $point 0] getName] at [lrange $point 1 end]"
 }
 puts "held nets: $held, changed nets: [dict size $changed]"
 
