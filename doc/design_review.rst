@@ -331,10 +331,10 @@ rectangle and its changed rule for a metal-only change's taps.
        changed net routed again on M1 to M4 would lose wires and vias that
        the revision must keep.
      - Moderate
-     - A net that only gained pins keeps its wires and gains a branch from
-       its driver. A net that loses pins is routed again where its wires lie
-       on M1 to M4, and otherwise keeps them and loses only the branch to
-       the moved pins, which the change script checks lies on M1 to M4.
+     - A net that gained pins keeps its wires and gains a branch from its
+       own wire. A net that loses pins is routed again where its wires lie
+       on M1 to M4, and otherwise keeps them and loses only the M1 to M4
+       part of the branch to the moved pins.
      - Run ``1g2-m1``: ``frozen`` passes with V4 to M7 held; the GDS differs
        from the base's on M2 to M4 and V1 to V3 only (``make gds-layers``)
    * - E4

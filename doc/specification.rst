@@ -787,8 +787,9 @@ Only wires and vias of M1 to M4 (V1 to V3) change. V4 and above, with the
 AXI4-Lite pins and clock trunks on M5 and the memory buses on M6 and M7,
 stay as in the base, and so do the cells, the clock tree, the grid, the
 pins and the outline. A changed net whose wires reach M5 or above keeps them.
-It gains only a branch, or loses only the branch that led to its moved pins,
-which must lie on M1 to M4. The revision is signed off as a whole layout under
+It gains a branch routed from its own wire, and it loses the M1 to M4 part of
+the branch that led to its moved pins. Where that branch came down from V4 or
+above, the higher part stays as a stub. The revision is signed off as a whole layout under
 the level ``resolver_1g2_m1``, with the grade's locked limits and a frozen
 comparison against the base's final layout.
 
