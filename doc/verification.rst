@@ -407,6 +407,25 @@ that figure does not move. The counter that idles the ingress starts from the
 ingress's reset, and the idle cycle is placed away from the update slot,
 since in the slot the ingress does not issue anyway.
 
+Document probes
+---------------
+
+``tests/probes/doc_probes_tb.sv`` measures on the RTL the figures and rules
+that the interface and the specification state and no testbench run checks
+as a figure: the latency of one to four levels and the stages of a two-level
+lookup, the byte order of the source MAC, the byte strobes of every
+read-write register, the ignored ``COMMAND`` bits, the cycle of a write
+response and of read data, the bounds on a command leaving the queue, when
+the readies rise after ``s_axi_aresetn``, ``STATUS`` bit 0 across both
+resets, and the rates of three- and four-level chains without bank contention
+and of two-level lookups over tables laid out as advised. A few events are
+read inside the block, where no port shows their cycle. Each figure is printed
+as a ``FIGURE`` line beside the stated value, and the run ends with ``DOC
+PROBES PASS`` only when all 42 agree (``make doc-probes``, about a second).
+``+expect_NAME=VALUE`` replaces a stated value, and ``make doc-probes-fails``
+states a two-level latency of 25 cycles and passes only when the run turns it
+down. Both run in CI.
+
 Mutants
 -------
 
