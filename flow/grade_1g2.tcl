@@ -20,6 +20,9 @@ set clock_tree_timing 0
 set clock_balance {aclk clk}
 set memory_clock_reach 20
 set shift_hold_margin 12
+# under the 100 ps limit the scan_en tree left repair at 90 ps and reached 104 ps at two clock gates'
+# SE pins after detailed routing, so its repair keeps the margin that the other nets have
+set shift_slew_margin 10
 # with aclk held back to clk, the scan_en ends of the AXI registers (aclk) met 12 ps at global routing and
 # missed by up to 11.6 ps at sign-off after detailed routing, so those ends get a margin of their own
 set scan_enable_hold_margin 36

@@ -33,7 +33,7 @@ proc repair_shift_mode {parasitics margin} {
   read_sdc $::env(SHIFT_SDC)
   unset_case_analysis [get_ports scan_en]
   estimate_parasitics -$parasitics
-  repair_design
+  repair_design -slew_margin $::shift_slew_margin
   repair_missed_hold $margin
   read_sdc $::env(SDC)
 }

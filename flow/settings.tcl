@@ -85,6 +85,8 @@ set clock_balance_buffers 3
 set setup_margin 0
 set hold_margin 6
 set shift_hold_margin 6
+# slew margin (%) of the scan_en tree's repair in shift mode, the only repair that sees that tree
+set shift_slew_margin 0
 # scan_en ends below this hold margin (ps) in shift mode get delay buffers of their own; 0 leaves them to repair
 set scan_enable_hold_margin 0
 set scan_enable_hold_buffer BUFx2_ASAP7_75t_R
