@@ -30,8 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 # trees
-clock_tree_synthesis -buf_list $clock_buffers -max_slew $clock_slew -max_skew $clock_skew -apply_ndr none {*}[expr {$clock_tree_timing ? {} : {-no_timing}}] \
-  {*}$clock_tree_options
+clock_tree_synthesis -buf_list $clock_buffers -max_slew $clock_slew -max_skew $clock_skew -apply_ndr none {*}[expr {$clock_tree_timing ? {} : {-no_timing}}]
 
 # the port behind a tree net, through tree buffers alone; empty behind a clock gate
 proc tree_root {net} {

@@ -15,10 +15,6 @@ set scan_order groups
 # under 100 ps, and its scan_en branch into the AXI registers met hold by 2 ps less after routing than
 # before, so shift mode is repaired to a 12 ps hold margin
 set clock_tree_timing 0
-# on the rebuilt base the result FIFO's gated trees each had one buffer drive four or five others up to
-# 90 um away, whose routed nets reached 85.2 ps at SS against the 80 ps allowed (93.7 ps with a 60 ps aim
-# cut to 50), so no tree net may run further than 50 um between two of its cells
-set clock_tree_options {-distance_between_buffers 50}
 # built without the data paths, the aclk tree can come out ahead of clk at the registers (release 1.1's
 # timing-driven trees had it 34 ps behind), and the crossings from aclk to clk then need up to 1,600 hold buffers
 set clock_balance {aclk clk}

@@ -77,8 +77,6 @@ set clock_slew 60
 set clock_skew 30
 # the tree builder may weigh the data paths in its clustering
 set clock_tree_timing 1
-# further options of the tree builder
-set clock_tree_options {}
 # a clock delayed at its port until it arrives no earlier than another, with at most so many buffers
 set clock_balance {}
 set clock_balance_buffers 3
