@@ -484,12 +484,13 @@ worst-paths-fails:
 # the nets that revision 1 taps, with every path through them from the revision's sign-off timing at SS: a tap
 # on a port net or on a path from port to port fails. The bad case taps the port net of rst_n, whose gate of
 # req_ready is such a path
-TAPS := net10128
+TAPS = $(shell cat $(M1)/taps.txt)
 TAP_PATHS = DEF=$(PATHS_M1_DEF) RUN=$(PATHS_M1_RUN) MODE=func CORNER=SS \
   timeout 1800 openroad -no_splash -no_init -threads 1 -exit scripts/tap_paths.tcl
 .PHONY: tap-paths tap-paths-fails
 tap-paths:
 	@mkdir -p $(PATHS)/taps
+	@test -s $(M1)/taps.txt || { echo "tap paths: FAIL, no list of tapped nets in $(M1)/taps.txt"; exit 1; }
 	NETS='$(TAPS)' $(TAP_PATHS) > $(PATHS)/taps/m1.log 2>&1 || { tail -20 $(PATHS)/taps/m1.log; exit 1; }
 	@grep -E '^(net|FAIL|tap paths)' $(PATHS)/taps/m1.log
 	@grep -q '^tap paths (func SS): PASS' $(PATHS)/taps/m1.log

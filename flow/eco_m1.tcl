@@ -7,6 +7,7 @@ read_db $::env(START)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+set tapped_terms {}
 
 # the difference, as gates on spare cells. An input is a port's buffer output (port:), a register's output
 # (register:), the data net where a term can be ORed into a register's next value (next:), another gate of
@@ -181,6 +182,8 @@ proc term_net {block polarity} {
   if {$best eq ""} {
     error "no net carries the $polarity of the term"
   }
+  global tapped_terms
+  lappend tapped_terms [$best getName]
   return $best
 }
 
@@ -766,6 +769,13 @@ close $report
 set file [open $build/added_pins.txt w]
 foreach entry $added {
   puts $file [join $entry " "]
+}
+close $file
+
+# the internal nets that the change taps, whose paths sign-off must time again
+set file [open $build/taps.txt w]
+foreach name [lsort -unique $tapped_terms] {
+  puts $file $name
 }
 close $file
 
