@@ -834,3 +834,93 @@ that the own checks and worst-path sessions read is linked as
      - not read
      - 53,301
      - 1g2-m1.rst, section The attempts before
+   * - ``old-b0-derate``
+     - release 1.4's B0 (``57e488c``, final DEF ``d54c9786``) with the
+       constraints of ``ca5f4ad``
+     - ``--only timing``: hold at FF misses by 0.4 ps on a memory's ``wd_in``
+       (3 ends), the check derate in force
+     - +20.5
+     - 0
+     - -0.4, FF
+     - not read
+     - not read
+     - 52,899
+     - reset-derate.rst; excerpt ``old-b0-derate.txt``
+   * - ``reset-a0`` (first layout)
+     - ``ca5f4ad`` (RTL and constraints changed)
+     - whole run, not recorded: FAIL on output setup, ``rst_n`` to
+       ``req_ready`` (a hold buffer and two inverters of the placer on it)
+     - -16.4
+     - -16.4
+     - not read
+     - 0
+     - 0
+     - not read
+     - reset-derate.rst; excerpt ``reset-a0-first.txt``
+   * - ``reset-1g2`` (four layouts)
+     - ``ca5f4ad`` to ``737fac8``
+     - first: setup -15.8 ps inside a walker and -18.6 ps ``rst_n`` to
+       ``req_ready``; second: transition 106.2 ps at two clock gates'
+       ``SE``; third (layout ``e8b6bb0e``): SIGNOFF PASS, own clock slew
+       85.2 ps; fifth (50 um between tree cells): setup -12.9 ps, stopped
+     - -18.6, -, +11.3, -12.9
+     - not read
+     - +10.2 (third), FF
+     - 0
+     - 0
+     - 53,121 (third)
+     - reset-derate.rst; excerpts ``reset-1g2-aim60.txt``,
+       ``reset-1g2-distance50.txt``
+   * - ``reset-a0``
+     - ``2682aeb`` (final DEF ``89b205ba``)
+     - whole run with ``--record``: SIGNOFF PASS, 28 checks; own checks pass
+     - +12.9
+     - 0
+     - +5.9, FF
+     - 0
+     - 0
+     - 52,541
+     - reset-derate.rst; excerpt ``reset-a0.txt``
+   * - ``reset-b0``
+     - ``2682aeb`` (final DEF ``8e8169fd``)
+     - whole run with ``--record``: SIGNOFF PASS, 29 checks; own checks pass
+       (48 cells added, 3 moved)
+     - +12.9
+     - 0
+     - +2.8, FF
+     - 0
+     - 0
+     - 52,545
+     - reset-derate.rst; excerpt ``reset-b0.txt``
+   * - ``reset-1g2``
+     - ``2682aeb`` (final DEF ``e8b6bb0e``)
+     - whole run with ``--record``: SIGNOFF PASS, 28 checks; own checks fail
+       on the chain ends and one clock pin (85.2 ps), as listed
+     - +11.3
+     - 0
+     - +10.2, FF
+     - 0
+     - 0
+     - 53,121
+     - reset-derate.rst; excerpt ``reset-1g2.txt``
+   * - ``reset-m1``
+     - ``2682aeb`` (final DEF ``d6cee061``)
+     - whole run with ``--record``: SIGNOFF PASS, 29 checks; own checks fail
+       on the chain ends and one clock pin, as the base; tap paths pass
+     - +11.3
+     - 0
+     - +10.2, FF
+     - 0
+     - 0
+     - 53,121
+     - reset-derate.rst; excerpt ``reset-m1.txt``
+   * - ``reset-rect``
+     - ``2682aeb`` (final DEF ``db91d43b``)
+     - whole run with ``--record``: SIGNOFF PASS, 28 checks; own checks pass
+     - +22.2
+     - 0
+     - +5.6, FF
+     - 0
+     - 0
+     - 53,072
+     - reset-derate.rst; excerpt ``reset-rect.txt``

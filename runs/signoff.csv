@@ -51,23 +51,23 @@ resolver_1g2_m1,bench_two_level_per_kcycle,998
 resolver_1g2_m1,bench_two_level_writes_per_kcycle,875
 resolver_1g2_m1,bench_update_slots_per_kcycle,125
 resolver_1g2_m1,bench_walkers,16
-resolver_1g2_m1,cell_area_um2,9211.25
+resolver_1g2_m1,cell_area_um2,9030.87
 resolver_1g2_m1,core_area_um2,153368
 resolver_1g2_m1,die_area_um2,157716
 resolver_1g2_m1,excepted_endpoints,0
 resolver_1g2_m1,exceptions,1
-resolver_1g2_m1,hold_slack_ns,0.009148
+resolver_1g2_m1,hold_slack_ns,0.010208
 resolver_1g2_m1,one_level_rate_pct,100
 resolver_1g2_m1,one_level_writes_rate_pct,100
 resolver_1g2_m1,period_ns,0.833
-resolver_1g2_m1,power_mw,121.09
-resolver_1g2_m1,setup_slack_ns,0.003237
-resolver_1g2_m1,synth_cells,39040
+resolver_1g2_m1,power_mw,121.412
+resolver_1g2_m1,setup_slack_ns,0.0113
+resolver_1g2_m1,synth_cells,38923
 resolver_1g2_m1,timed_endpoints,59506
 resolver_1g2_m1,two_level_rate_pct,99.8
 resolver_1g2_m1,two_level_writes_rate_pct,100
 resolver_1g2_m1,update_slot_use_pct,100
-resolver_1g2_m1,wire_length_um,638935
+resolver_1g2_m1,wire_length_um,639074
 resolver_b0,bench_one_level_per_kcycle,1000
 resolver_b0,bench_one_level_writes_per_kcycle,875
 resolver_b0,bench_two_level_per_kcycle,998

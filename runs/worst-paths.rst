@@ -605,3 +605,17 @@ extraction of that build's whole runs and gave exit 0 with 280 paths in 12
 min (``runs/excerpts/worst-paths-1.4.txt``). Every line of release 1.3's
 table reappears in it unchanged, with the derivative's columns added, so
 the four earlier layouts' paths are those above.
+
+Layouts of 2682aeb
+------------------
+
+``make worst-paths`` on the five layouts that the flow of ``2682aeb`` builds,
+with the extractions of the whole runs ``reset-a0``, ``reset-b0``,
+``reset-1g2``, ``reset-m1`` and ``reset-rect``, gave 280 paths
+(``runs/excerpts/worst-paths-reset.txt``). Under the memories' 55 ps hold
+check the memory inputs keep +5.9 (A0), +5.8 (B0), +10.2 (base and revision
+1) and +5.6 ps (derivative) at FF, and their hold buffers grew to 763 in A0
+and 1,499 in the derivative. The worst crossing hold at FF is +20.3 (A0),
++15.3 (B0), +34.3 (base and revision 1) and +18.5 ps (derivative), each
+``aclk`` to ``clk``. B0's worst hold of all, +2.8 ps at FF, is a scan input
+of the AXI4-Lite slave's read data register.
