@@ -146,102 +146,49 @@ the chosen port paths with the derates, without them, and without them on
 the SPEF view. The Liberty view at SS is read at the slews that those paths
 have at the ports and with the 5 fF load of the constraints.
 
-The figures in this section and the next are from ``make compare-views`` on
-the layouts of commit ``96f54a4``, judged by the sign-off runs ``closure-a0``
-and ``closure-b0``. Its sessions gave the sign-off's worst slacks at SS in
-both modes and on both steppings.
+The figures below are from ``make compare-views`` on the layouts that the
+flow of commit ``2682aeb`` builds, judged by the whole runs ``reset-a0``,
+``reset-b0``, ``reset-1g2``, ``reset-m1`` and ``reset-rect``. On every
+layout the sessions gave the sign-off's worst slacks at SS in both modes.
 
-.. list-table:: Liberty view at SS against the flat timing, A0 (ps)
+.. list-table:: Liberty view at SS against the flat timing (ps)
    :header-rows: 1
 
-   * - Arcs
-     - View less flat, nominal on the SPEF view
-     - View less flat, derated on the sign-off's SPEF
-   * - Clock to output, seven outputs, late and early
-     - -1.3 to +0.6
-     - -40.9 to -25.7 late, +17.2 to +35.1 early
-   * - ``rst_n`` to ``req_ready``
-     - 0.0 to +0.1
-     - -2.5 late, +2.4 early
-   * - Clock tree, ``clk`` and ``aclk``, shortest and longest
-     - +0.6 to +2.3
-     - +8.9 to +14.5 shortest, -19.6 to -18.4 longest
-   * - Input setup, eight inputs
-     - +13.6 to +31.7
-     - -2.3 to +14.6
-   * - Input hold, eight inputs
-     - +18.5 to +29.5
-     - -12.8 to -3.1
+   * - Layout
+     - Clock to output, port to port, clock tree: view less flat, nominal on the SPEF view
+     - Input setup, eight inputs: view less the sign-off's derated timing
+     - Input hold, eight inputs: view less the sign-off's derated timing
+   * - A0, B0
+     - -5.4 to +2.2
+     - +3.5 to +10.6
+     - -7.4 to -2.1
+   * - Speed grade's base, revision 1
+     - -3.7 to +3.8
+     - -2.6 to +10.8
+     - -16.6 to -3.0
+   * - Derivative
+     - -3.3 to +2.1
+     - +2.9 to +11.8
+     - -11.3 to -0.9
 
-B0 gives the same ranges to within 0.1 ps. The clock-to-output, port-to-port
-and clock tree arcs equal the flat timing without derates on the SPEF view to
-within 2.3 ps, and the rest of their difference from the sign-off is the
-derates. The input setup and hold times lie 14 to 32 ps above that flat
-timing, so they carry part of the derates. The setup times are up to 14.6 ps
-longer than the sign-off's, except that of ``s_axi_awaddr[0]``, which is
-2.3 ps shorter, and the hold times are 3.1 to 12.8 ps shorter. The chip's
-margins at the resolver's inputs must therefore cover 12.8 ps of hold and
-2.3 ps of setup in addition to its own.
+The clock-to-output, port-to-port and clock tree arcs follow the flat timing
+without derates on the SPEF view, and the rest of their difference from the
+sign-off is the derates. The input setup and hold times lie 15 to 38 ps above
+that flat timing, so they carry part of the derates, but not all: the chip's
+margins at the resolver's inputs must cover 7.4 ps of hold in A0 and B0,
+16.6 ps in the speed grade (``s_axi_wvalid``) and 11.3 ps in the derivative,
+and 2.6 ps of setup in the speed grade (``rst_n`` against ``clk``), in
+addition to its own.
 
-The SPEF view holds every signal net of the database with two pins or more
-(57,067 in A0) and every instance of the netlist (54,522 with the
-memories), as does the sign-off's extraction. Its capacitance is 6.5% above
-the sign-off's in total and 14.4% at the median net, and a flat timing on
-it moves the port arcs above by -12.5 to +13.8 ps against the sign-off's
-extraction. The
+Each SPEF view holds every signal net of the database with two pins or more
+(58,558 in A0) and every instance of the netlist (56,072 in A0, memories
+included), as does the sign-off's extraction. Its capacitance is 6.6 to 6.7%
+above the sign-off's in total and 14.6 to 14.7% at the median net. The
 constraints views hold the project's clocks, periods, uncertainties, port
 delays, case analysis, derates, loads, driving cells and transition limits
 with the same values. Every port delay has another reference pin than the
 sign-off's (796 on ``clk`` and 214 on ``aclk``), a register whose clock
-arrives within 1.7 ps of the sign-off's at SS.
-
-The speed grade's views were compared in the same way (``make
-compare-views-resolver_1g2``; ``build/compare-views/resolver_1g2.txt``). On
-release 1.2's layout of ``6417023``, judged by its whole run
-``1g2-recovered`` (run ``compare-views-1g2r``), the sessions gave the
-sign-off's worst slacks at SS (setup +12.1 ps and hold +28.3 ps in
-functional mode, +3,913.1 and +28.3 ps in shift mode). Against the flat
-timing without derates on its own SPEF, its clock-to-output, port-to-port
-and clock tree arcs lie within 2.3 ps. Against the sign-off's derated timing
-its input setup times are 0.9 to 8.2 ps longer, and its input hold times 4.1
-to 8.7 ps shorter, the most for ``rst_n`` against ``aclk``, so the chip's
-margins at the grade's inputs must cover 8.7 ps of hold besides its own. Its
-SPEF holds all 63,471 signal nets of two pins or more and the netlist's
-60,994 instances, with 6.7% more capacitance than the sign-off's in total
-and 14.6% at the median net. Its constraints views hold the same values as
-the grade's constraints and the sign-off's, with other reference registers
-for the port delays (796 on ``clk``, 214 on ``aclk``) whose clock arrives
-within 1.1 ps of the sign-off's. Release 1.1's layout of ``9ff62fc`` had
-given hold times up to 6.0 ps and one setup time 0.4 ps shorter than the
-sign-off's (run ``compare-views-1g2``).
-
-Release 1.3's base with spare cells (``183f681``, run ``1g2-spares``) and its
-revision 1 (``cf73e3d``, run ``1g2-m1``) were compared the same way (run
-``compare-views-13``, ``make compare-views-resolver_1g2
-compare-views-resolver_1g2_m1``). The sessions gave the sign-off's worst
-slacks (setup +12.1 and +3.2 ps, hold +33.2 and +31.3 ps at SS in functional
-mode). Against the sign-off's derated timing the input hold times of both
-are 0.1 to 10.8 ps shorter, so the chip's margins at the grade's inputs must
-cover 10.8 ps of hold besides their own, and the input setup times 0.1 ps
-shorter (base) to 10.4 ps longer. Clock-to-output, port-to-port and clock
-tree arcs lie within 2.2 ps of the flat timing on their own SPEF. The SPEF
-views hold all 65,344 (base) and 65,356 (revision 1, its 12 new nets) signal
-nets of two pins or more and the netlists' 64,411 instances, with 6.7% more
-capacitance than the sign-off's in total and 14.5% at the median net.
-
-Release 1.4's derivative in a rectangle (``d404c95``, run ``rect-whole``)
-was compared the same way (run ``compare-views-rect``, ``make
-compare-views-resolver_rect``). The sessions gave the sign-off's worst
-slacks (setup +22.2 ps, hold +31.2 ps at SS in functional mode, +3,913.2 and
-+31.2 ps in shift mode). Against the sign-off's derated timing its input hold
-times are up to 11.4 ps shorter and 2.1 ps longer, so the chip's margins at
-its inputs must cover 11.4 ps of hold besides their own, and its input setup
-times 0.4 ps shorter to 12.8 ps longer. Clock-to-output, port-to-port and
-clock tree arcs lie within 2.2 ps of the flat timing on their own SPEF. Its
-SPEF view holds all 63,188 signal nets of two pins or more and the netlist's
-61,926 instances, with 6.7% more capacitance than the sign-off's in total and
-14.8% at the median net, and its constraints view holds the same values as
-stepping B0's constraints.
+arrives within 2.0 ps of the sign-off's at SS in A0.
 
 Memories' typical timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,42 +198,42 @@ at SS, TT and FF with a delay derate of 0.90 early and 1.10 late and a check
 derate of 1.10 on setup and hold (55 ps each), so every figure that rests on
 a memory's own arcs is an estimate.
 
-.. list-table:: Sign-off slack of the worst path through a memory, functional mode (ps)
+.. list-table:: Sign-off slack of the worst path into a memory: setup at SS, hold at FF (ps)
    :header-rows: 1
 
-   * - Check
-     - SS
-     - TT
-     - FF
-     - Path
-   * - Setup, A0 and B0
-     - +112.7
-     - +345.6
-     - +470.8
-     - Walker index register to an adjacency bank's ``ce_in``
-   * - Hold, A0
-     - +65.9
-     - +27.2
-     - +5.5
+   * - Layout
+     - Setup
+     - Hold
+     - Hold path
+   * - A0
+     - +130.1
+     - +5.9
+     - Session address register to a session memory's ``addr_in``
+   * - B0
+     - +130.1
+     - +5.8
      - Session write data register to a session memory's ``wd_in``
-   * - Hold, B0
-     - +69.7
-     - +28.4
-     - +4.6
-     - Session write data register to a session memory's ``wd_in`` (SS) and
-       bank write data register to an adjacency bank's ``wd_in`` (TT, FF)
+   * - Speed grade's base, revision 1
+     - +74.3
+     - +10.2
+     - Session write data register to a session memory's ``wd_in``
+   * - Derivative
+     - +117.0
+     - +5.6
+     - Session address register to a session memory's ``addr_in``
 
-The block's worst hold at FF is on the path from ``req_data[32]`` to
-``u_ingress.skid_data_q[32]``, with +4.8 ps in A0 and +0.7 ps in B0. That
-path has no memory, so neither figure is an estimate. The memory path is
-0.7 ps behind it in A0 and 3.9 ps in B0, and an error of that size in the
-memories' hold arcs would make it the worst.
+The hold checks are taken at 55 ps, the typical view's 50 ps derated by 10%.
+In A0, the speed grade and the derivative the memory input is the block's
+worst hold at FF, so an error in the memories' hold arcs as large as that
+slack would make the block miss hold. B0's worst hold at FF, +2.8 ps, is the
+scan input of a read data register of the AXI4-Lite slave, which has no
+memory.
 
 No port of the block reaches a memory without a register between them, so
 none of the views' port arcs rests on the memories' timing. The
 ``min_clock_tree_path`` of ``clk`` ends at a memory's clock pin, whose
-capacitance comes from the typical view. The block's worst setup and hold
-slacks at every corner, in both modes, are set by paths without a memory.
+capacitance comes from the typical view. The block's worst setup slack at
+every corner, in both modes, is set by paths without a memory.
 
 Power
 -----
@@ -339,14 +286,14 @@ files as for the steppings, from the grade's constraints.
 Hand-off
 --------
 
-Release 1.4 hands over five layouts: A0, B0, the speed grade's base with
+The hand-off holds five layouts: A0, B0, the speed grade's base with
 spare cells, its revision 1 of the register map, and the derivative in a
 351 x 337 um rectangle (``resolver_rect``) for the gateway's second die,
 which carries revision 1 of the register map at 1.1 GHz. The RTL and
 testbench (``rtl/``, ``tb/`` and ``tests/cases``) are committed and shared by
-all five, and revision 1 and the derivative change them by the same patches. ``make signoff`` on a checkout
-of the release commit builds every other item below from an empty build
-folder.
+all five, and revision 1 and the derivative change them by the same patches.
+``make signoff`` on a checkout builds every other item below from an empty
+build folder.
 
 .. list-table::
    :header-rows: 1
@@ -406,9 +353,9 @@ folder.
 
 The B0 change runs on A0's routed database, and ``make check-eco`` prints its
 counts against A0. ``make own-checks-b0`` gives B0's hold-buffer share in its
-cell mix check (2.78% of the cell area). Revision 1 runs with its routing and
-read-back stages on the base's routed database. It uses 12 spare gates and
-changes 28 nets, which are listed in ``build/resolver_1g2_m1/spares_used.txt``
+cell mix check (3.62% of the cell area). Revision 1 runs with its routing and
+read-back stages on the base's routed database. It uses 10 spare gates and
+changes 24 nets, which are listed in ``build/resolver_1g2_m1/spares_used.txt``
 and ``changed_nets.txt``. ``make gds-layers`` compares its GDS with the
 base's layer by layer.
 
@@ -440,8 +387,8 @@ its metal-only revision 1, the derivative in a rectangle and the views of all
 five, runs the sign-off command on the five configurations and runs the
 project's own checks on the five layouts. The stages are deterministic at
 the pinned thread count, so a rebuild gives the same DEF and netlist, byte
-for byte. Each release builds its own speed grade layout, while A0 and B0 are
-the same in all of them (section Releases gives the final DEFs). ``signoff
+for byte. Releases 1.0 to 1.4 share A0 and B0 and each builds its own speed
+grade layout (section Releases gives the final DEFs). ``signoff
 run signoff/resolver.toml --release`` and the same for ``resolver_b0``,
 ``resolver_1g2``, ``resolver_1g2_m1`` and ``resolver_rect`` then apply the
 release bars to the built layouts.
@@ -449,12 +396,19 @@ release bars to the built layouts.
 Releases
 --------
 
-The RTL was frozen at commit ``8a23ea5``, the last commit that changed
-``rtl/``. The whole sign-off of ``3d19610`` passed the testbench, gate-level
-simulation, coverage, mutants, equivalence and the RTL comparison on it, and
-the outline (468 x 337 um) was set from its placement. Since the freeze an
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit message, and coverage is part of CI.
+The RTL was frozen at commit ``8a23ea5``, and the outline (468 x 337 um) was
+set from the placement of ``3d19610``, whose whole sign-off passed the
+testbench, gate-level simulation, coverage, mutants, equivalence and the RTL
+comparison. Since the freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message, and coverage is part
+of CI. The one change since, ``9342a4e``, makes ``s_axi_bvalid`` and
+``s_axi_rvalid`` fall at the first edge at which ``s_axi_aresetn`` is sampled
+low, as the AXI specification asks, which the testbench's copy from the
+specification found. With it, and with the memories' check derate in the
+constraints, the flow of FLOWCOMMIT builds five new layouts (final DEFs A0
+``89b205ba``, B0 ``8e8169fd``, base ``e8b6bb0e``, revision 1 ``d6cee061``,
+derivative ``db91d43b``), signed off in the runs ``reset-a0`` to
+``reset-rect`` (``runs/reset-derate.rst``). They are not yet a release.
 
 A checkout of each release commit gives these final DEFs (SHA-256):
 

@@ -763,7 +763,7 @@ output, or an internal net of the base whose every path sign-off times again.
 It must never tap a port net, because the tap's load would come out of the
 port's budget (an output port's buffer drives such a net), nor a net on a path
 from an input port to an output port, such as the gate of ``req_ready`` by
-``rst_n``, whose 79 ps leave the grade +12.1 ps and no room for a load. The
+``rst_n``, whose 79 ps leave the grade +11.3 ps and no room for a load. The
 write decode's taps are the address registers' outputs and the input port
 buffers' outputs of ``s_axi_awaddr``.
 
@@ -774,14 +774,16 @@ to 68 ps in three placements of the gates and repeaters. The term is therefore
 taken from the multiplexer's own select of ``INFO``, which bit 4 (the walker
 count, 16) already reads: a search of the read data's cones by simulation
 finds the nets that carry it or its complement, and the change NANDs the
-complement, through two spare buffers, with the complement of the old data at
-the multiplexer's last OR gate. That net is an internal net on the read path
-from the ``s_axi_araddr`` ports to the read data register, and on no other
-path: the timer finds 216 paths through it on revision 1's sign-off timing at
-SS, all from 12 ``s_axi_araddr`` inputs to 3 read data registers, none to an
-output port and none from a register (``make tap-paths``). Sign-off therefore
-times every path of the tap again, and the worst, ``s_axi_araddr[0]`` to
-``s_axi_rdata[8]``, keeps +3.2 ps at SS.
+complement nearest the read data register with the complement of the old
+data, at the input of the multiplexer's last gate that is ORed straight into
+its output. That net is an internal net on the read path from the
+``s_axi_araddr`` ports to the read data registers, and on no other path: the
+timer finds 864 paths through it on revision 1's sign-off timing at SS, all
+from 12 ``s_axi_araddr`` inputs to 3 read data registers, none to an output
+port and none from a register (``make tap-paths``, which reads the nets that
+the change lists as tapped). Sign-off therefore times every path of the tap
+again, and the worst, ``s_axi_araddr[3]`` to ``s_axi_rdata[8]``, keeps
++153.2 ps at SS.
 
 Only wires and vias of M1 to M4 (V1 to V3) change. V4 and above, with the
 AXI4-Lite pins and clock trunks on M5 and the memory buses on M6 and M7,
