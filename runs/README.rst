@@ -924,3 +924,14 @@ that the own checks and worst-path sessions read is linked as
      - 0
      - 53,072
      - reset-derate.rst; excerpt ``reset-rect.txt``
+   * - ``drc-m1-seed4``
+     - revision 1 of ``2682aeb`` (final DEF ``d6cee061``)
+     - ``--only drc --seed 4 -j 7``: PASS; with the whole run's draw, 6 of
+       the 7 windows that the changed wires cross read (31,23 not read)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 53,121
+     - reset-derate.rst; excerpt ``drc-m1-seed4-reset.txt``

@@ -174,11 +174,16 @@ Not run or not met
   chain ends (97.5 to 405.3 um) stay listed in ``signoff/pending``. The BUFx24
   swap on the routed database that would meet the clock slew was not made.
 * DRC: each new layout has its whole run's draw alone, but revision 1, which
-  has the draws of seeds 2 and 4 as well (``--only drc -j 3``, DRCRESULT).
+  has the draw of seed 4 as well (``--only drc --seed 4 -j 7 --out
+  build/signoff/drc-m1-seed4``: PASS, 1,219 s,
+  ``runs/excerpts/drc-m1-seed4-reset.txt``).
   The changed wires cross 7 windows (``scripts/eco_wires.py --windows 1598``:
-  5,0 6,0 31,22 31,23 32,21 32,22 32,23); the whole run read 4 of them.
-  DRCREAD Runs of seeds 3 and 5 to 9 were stopped once their windows were cut
-  (none held 31,23) and are not counted.
+  5,0 6,0 31,22 31,23 32,21 32,22 32,23); the whole run read 4 of them, and
+  with seed 4 the draws read 6, all passing (``scripts/drc_windows.py
+  --needed``, 412 distinct windows of 1,598 in all). Window 31,23 was never
+  read: runs of seeds 2, 3 and 5 to 9 were started, their cut windows placed
+  by the extent of their shapes, and stopped (seed 2 twice, to give seed 4
+  the cores); none held it, and the stopped runs are not counted.
 * ``make own-checks-fail`` was not run in full; the tap check's bad case
   (``make tap-paths-fails``) was not run again.
 * The views were compared for all five layouts (``make compare-views``),
