@@ -264,12 +264,7 @@ at 833 ps and ``aclk`` at 1,666 ps. Its ports, pin places, outline, memories
 and supply straps are those of A0 and B0, so its LEF abstract has the same
 pins and the same L, and a chip floorplan built for the steppings takes it
 unchanged. Its cells, wires and clock tree are its own, so its views are its
-own too: it is not a change of A0 and has no B0. Release 1.2 replaces release
-1.1's layout of the grade with one recovered for power and area, with the
-same ports, pins, L and port budgets. Its LEF is byte for byte release
-1.1's, while its Liberty, SPEF and constraints views are new. Its scan
-chains keep their count and lengths, but their order differs, so test
-patterns made for release 1.1's grade do not apply to it.
+own too: it is not a change of A0 and has no B0.
 
 Port timing at 1.2 GHz: inputs on ``clk`` arrive at most 321 ps after the
 clock at the block's registers (mean arrival), outputs on ``clk`` leave at
@@ -358,6 +353,10 @@ read-back stages on the base's routed database. It uses 10 spare gates and
 changes 24 nets, which are listed in ``build/resolver_1g2_m1/spares_used.txt``
 and ``changed_nets.txt``. ``make gds-layers`` compares its GDS with the
 base's layer by layer.
+
+Every layout orders its scan chains by its own placement, with the chain
+counts and lengths of release 1.4, so test patterns made for release 1.4's
+layouts do not apply to the layouts of ``2682aeb``.
 
 The derivative's pins stand where they stand on the L, on the rectangle's
 edges, and its abstract covers the whole rectangle on M1 to M7 (specification,
