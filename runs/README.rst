@@ -935,3 +935,68 @@ that the own checks and worst-path sessions read is linked as
      - 0
      - 53,121
      - reset-derate.rst; excerpt ``drc-m1-seed4-reset.txt``
+   * - ``own-checks-reset``
+     - layouts of ``2682aeb`` with the extractions of ``reset-a0`` to
+       ``reset-rect``
+     - ``make own-checks``, ``own-checks-b0``, ``own-checks GRADE=1g2``,
+       ``own-checks-m1``, ``own-checks DERIVATIVE=rect``: pass on A0, B0 and
+       the derivative; the grade's base and revision 1 fail on the chain ends
+       (97.5 to 405.3 um) and one clock pin (85.2 ps); ``make
+       own-checks-fail``: every check turned down its bad case
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - reset-derate.rst; excerpt ``own-checks-reset.txt``
+   * - ``worst-paths`` (layouts of ``2682aeb``)
+     - layouts of ``2682aeb`` with the extractions of ``reset-a0`` to
+       ``reset-rect``
+     - worst path of each kind on five layouts, 280 paths; memory input hold
+       at FF +5.6 to +10.2 ps, crossing hold at FF +15.3 to +34.3 ps
+     - +11.3 (grade) to +22.2 (derivative)
+     - not read
+     - +2.8 (B0) to +10.2 (grade), FF
+     - not read
+     - not read
+     - not read
+     - worst-paths.rst, section Layouts of 2682aeb; excerpt
+       ``worst-paths-reset.txt``
+   * - ``compare-views`` (layouts of ``2682aeb``)
+     - views and layouts of ``2682aeb``
+     - every session gives its sign-off's worst slacks; input hold of the
+       views up to 7.4 (A0, B0), 16.6 (grade) and 11.3 ps (derivative)
+       shorter than the sign-off's
+     - as the whole runs
+     - not read
+     - as the whole runs
+     - not read
+     - not read
+     - not read
+     - integration notes, section Comparison of the views; excerpt
+       ``compare-views-reset.txt``
+   * - ``tap-paths`` (``reset-m1``)
+     - revision 1 of ``2682aeb`` with the extraction of ``reset-m1``
+     - the tapped net named by the change (``taps.txt``): 864 paths, all from
+       12 ``s_axi_araddr`` inputs to 3 read data registers; the bad case
+       (``rst_n``) fails
+     - +153.2
+     - not read
+     - not read
+     - not read
+     - not read
+     - 53,121
+     - reset-derate.rst; excerpt ``tap-paths-reset.txt``
+   * - ``doc-probes``
+     - probes of ``d27692b`` on the RTL of ``9342a4e``, which ``2682aeb``
+       keeps
+     - 42 figures of the interface and specification measured: DOC PROBES
+       PASS; a stated latency of 25 cycles fails (``make doc-probes-fails``)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - verification plan, section Document probes; excerpt ``doc-probes.txt``

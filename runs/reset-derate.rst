@@ -78,6 +78,15 @@ single-fanout repeaters, and the registers behind clock gates came out about
 Those two settings were taken back, so the grade's layout is the third one
 (``e8b6bb0e``), and its clock slew stays a listed miss after three attempts.
 
+The derivative's layouts before ``db91d43b`` gave ``SIGNOFF PASS`` too (the
+first, with only the placement stage's hold on the port path, kept +6.2 ps
+from ``rst_n`` to ``req_ready``); each later fix of a shared stage built it
+again, and only the last is recorded. The own checks of every layout
+(``runs/excerpts/own-checks-reset.txt``), the views' comparison
+(``runs/excerpts/compare-views-reset.txt``) and the tap paths
+(``runs/excerpts/tap-paths-reset.txt``) ran on the final layouts with the
+extractions of their whole runs.
+
 Revision 1 on the new base
 --------------------------
 
