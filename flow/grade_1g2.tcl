@@ -18,6 +18,10 @@ set clock_tree_timing 0
 # built without the data paths, the aclk tree can come out ahead of clk at the registers (release 1.1's
 # timing-driven trees had it 34 ps behind), and the crossings from aclk to clk then need up to 1,600 hold buffers
 set clock_balance {aclk clk}
+# the result FIFO's gated trees drive up to 90 um of wire from one buffer, which the placement estimate reads
+# low. On the global routes a tree pin reads 0.98 to 1.33 times its extracted slew at SS, and pins at 85 ps or
+# below there stay under 75 ps extracted, so the drivers of tree nets above 85 ps are sized up
+set clock_driver_slew 85
 set memory_clock_reach 20
 set shift_hold_margin 12
 # under the 100 ps limit the scan_en tree left repair at 90 ps and reached 104 ps at two clock gates'

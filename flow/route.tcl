@@ -27,6 +27,52 @@ global_route -congestion_report_file $reports/route_congestion.rpt
 # repair on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# a level may size up a tree buffer whose net reaches a pin above clock_driver_slew at the slow corner on
+# the global routes, one step of the clock buffers at a time, since the placement estimate that the tree
+# was built on reads long tree nets low. Repair below then times the changed tree
+if {$clock_driver_slew > 0} {
+  set resized 0
+  while 1 {
+    set batch {}
+    foreach net [$block getNets] {
+      set driver [$net getFirstOutput]
+      if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        continue
+      }
+      set worst 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+      if {$worst <= $clock_driver_slew} {
+        continue
+      }
+      set inst [$driver getInst]
+      set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $clock_buffers] - 1} {
+        puts [format "clock net %s reaches %.1f ps behind %s, which is not sized up" \
+          [$net getName] $worst [[$inst getMaster] getName]]
+        continue
+      }
+      lappend batch [list $inst [lindex $clock_buffers [expr {$size + 1}]] $worst]
+    }
+    if {![llength $batch]} {
+      break
+    }
+    foreach entry $batch {
+      lassign $entry inst larger worst
+      puts [format "%s from %s to %s at %.1f ps" [$inst getName] [[$inst getMaster] getName] $larger $worst]
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$larger] 0]
+      incr resized
+    }
+    estimate_parasitics -global_routing
+  }
+  puts "clock buffers sized up: $resized"
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

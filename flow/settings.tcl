@@ -75,6 +75,9 @@ set memory_feed_buffer {}
 set clock_wire_layer M5
 set clock_slew 60
 set clock_skew 30
+# a tree buffer whose net reaches a pin above this slew (ps) at the slow corner on the global routes
+# is sized up; 0 leaves the tree as built
+set clock_driver_slew 0
 # the tree builder may weigh the data paths in its clustering
 set clock_tree_timing 1
 # a clock delayed at its port until it arrives no earlier than another, with at most so many buffers
