@@ -344,7 +344,7 @@ rectangle and its changed rule for a metal-only change's taps.
        term is the read multiplexer's own select of ``INFO``, an internal
        net whose every path sign-off times again, because the decode from
        the port buffers missed setup.
-     - Run ``reset-m1``: ``electrical`` (port buffers) passes; ``make
+     - Run ``drivers-m1``: ``electrical`` (port buffers) passes; ``make
        tap-paths``: 864 paths through the read tap, all from
        ``s_axi_araddr`` inputs to read data registers, none to an output
    * - E5
@@ -407,9 +407,9 @@ rectangle and its changed rule for a metal-only change's taps.
      - A metal-only change taps a register output, an input port's buffer
        output, or an internal net whose every path sign-off times again;
        never a port net, nor a net on a path from port to port.
-     - ``make tap-paths`` (run ``reset-m1``): revision 1's read tap lies on
+     - ``make tap-paths`` (run ``drivers-m1``): revision 1's read tap lies on
        864 paths, all from ``s_axi_araddr`` inputs to read data registers
-       (+153.2 ps), none to an output port; its bad case, the port net of
+       (+159.6 ps), none to an output port; its bad case, the port net of
        ``rst_n``, fails
    * - D4
      - A derivative laid out from the released RTL would answer with OKAY

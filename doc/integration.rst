@@ -147,8 +147,8 @@ the SPEF view. The Liberty view at SS is read at the slews that those paths
 have at the ports and with the 5 fF load of the constraints.
 
 The figures below are from ``make compare-views`` on the layouts that the
-flow of commit ``2682aeb`` builds, judged by the whole runs ``reset-a0``,
-``reset-b0``, ``reset-1g2``, ``reset-m1`` and ``reset-rect``. On every
+flow of commit ``d3eeb02`` builds, judged by the whole runs ``reset-a0``,
+``reset-b0``, ``drivers-1g2``, ``drivers-m1`` and ``reset-rect``. On every
 layout the sessions gave the sign-off's worst slacks at SS in both modes.
 
 .. list-table:: Liberty view at SS against the flat timing (ps)
@@ -163,9 +163,9 @@ layout the sessions gave the sign-off's worst slacks at SS in both modes.
      - +3.5 to +10.6
      - -7.4 to -2.1
    * - Speed grade's base, revision 1
-     - -3.7 to +3.8
-     - -2.6 to +10.8
-     - -16.6 to -3.0
+     - -2.4 to +3.9
+     - -1.4 to +11.1
+     - -18.8 to -3.1
    * - Derivative
      - -3.3 to +2.1
      - +2.9 to +11.8
@@ -173,12 +173,12 @@ layout the sessions gave the sign-off's worst slacks at SS in both modes.
 
 The clock-to-output, port-to-port and clock tree arcs follow the flat timing
 without derates on the SPEF view, and the rest of their difference from the
-sign-off is the derates. The input setup and hold times lie 15 to 38 ps above
-that flat timing, so they carry part of the derates, but not all: the chip's
-margins at the resolver's inputs must cover 7.4 ps of hold in A0 and B0,
-16.6 ps in the speed grade (``s_axi_wvalid``) and 11.3 ps in the derivative,
-and 2.6 ps of setup in the speed grade (``rst_n`` against ``clk``), in
-addition to its own.
+sign-off is the derates. The input setup and hold times lie 14.5 to 38.1 ps
+above that flat timing, so they carry part of the derates, but not all: the
+chip's margins at the resolver's inputs must cover 7.4 ps of hold in A0 and
+B0, 18.8 ps in the speed grade (``s_axi_wvalid``) and 11.3 ps in the
+derivative, and 1.4 ps of setup in the speed grade (``rst_n`` against
+``clk``), in addition to its own.
 
 Each SPEF view holds every signal net of the database with two pins or more
 (58,558 in A0) and every instance of the netlist (56,072 in A0, memories
@@ -356,7 +356,7 @@ base's layer by layer.
 
 Every layout orders its scan chains by its own placement, with the chain
 counts and lengths of release 1.4, so test patterns made for release 1.4's
-layouts do not apply to the layouts of ``2682aeb``.
+layouts do not apply to the layouts that the flow of ``d3eeb02`` builds.
 
 The derivative's pins stand where they stand on the L, on the rectangle's
 edges, and its abstract covers the whole rectangle on M1 to M7 (specification,

@@ -1000,3 +1000,92 @@ that the own checks and worst-path sessions read is linked as
      - not read
      - not read
      - verification plan, section Document probes; excerpt ``doc-probes.txt``
+   * - ``drivers-1g2``
+     - ``d3eeb02`` (final DEF ``cd9f853f``)
+     - whole run with ``--record``: SIGNOFF PASS, 28 checks; own checks fail
+       on the chain ends alone, as listed; clock slew 73.0 ps at SS
+     - +11.3
+     - 0
+     - +10.2, FF
+     - 0
+     - 0
+     - 53,118
+     - clock-drivers.rst; excerpt ``drivers-1g2.txt``
+   * - ``drivers-m1``
+     - ``d3eeb02`` (final DEF ``4ea2ed14``)
+     - whole run with ``--record``: SIGNOFF PASS, 29 checks; own checks fail
+       on the chain ends alone, as the base; tap paths pass
+     - +11.3
+     - 0
+     - +10.2, FF
+     - 0
+     - 0
+     - 53,118
+     - clock-drivers.rst; excerpt ``drivers-m1.txt``
+   * - ``own-checks-drivers``
+     - layouts of ``d3eeb02`` with the extractions of ``drivers-1g2`` and
+       ``drivers-m1``
+     - ``make own-checks GRADE=1g2``, ``own-checks-m1``: clock slew passes
+       (73.0 ps at SS), the chain ends fail (97.5 to 405.3 um); the clock
+       slew check on the grade's layout of ``2682aeb`` with the extraction of
+       ``reset-1g2`` fails (85.2 ps); ``make tap-paths-fails`` fails its bad
+       case
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - clock-drivers.rst; excerpts ``own-checks-drivers.txt``,
+       ``tap-paths-drivers.txt``
+   * - ``worst-paths`` (layouts of ``d3eeb02``)
+     - layouts of ``d3eeb02`` with the extractions of ``reset-a0``,
+       ``reset-b0``, ``drivers-1g2``, ``drivers-m1`` and ``reset-rect``
+     - worst path of each kind on five layouts, 280 paths; the sessions of
+       the grade's base and revision 1 run again, those of A0, B0 and the
+       derivative kept from ``2682aeb``; memory input hold at FF +5.6
+       to +10.2 ps, crossing hold at FF +15.3 to +34.6 ps
+     - +11.3 (grade) to +22.2 (derivative)
+     - not read
+     - +2.8 (B0) to +10.2 (grade), FF
+     - not read
+     - not read
+     - not read
+     - clock-drivers.rst; excerpt ``worst-paths-drivers.txt``
+   * - ``compare-views`` (layouts of ``d3eeb02``)
+     - views and layouts of ``d3eeb02``
+     - the grade's base and revision 1 compared again, A0, B0 and the
+       derivative kept from ``2682aeb``: every session gives its sign-off's
+       worst slacks; input hold of the views up to 7.4 (A0, B0), 18.8
+       (grade) and 11.3 ps (derivative) shorter than the sign-off's
+     - as the whole runs
+     - not read
+     - as the whole runs
+     - not read
+     - not read
+     - not read
+     - integration notes, section Comparison of the views; excerpt
+       ``compare-views-drivers.txt``
+   * - ``tap-paths`` (``drivers-m1``)
+     - revision 1 of ``d3eeb02`` with the extraction of ``drivers-m1``
+     - the tapped net named by the change (``taps.txt``): 864 paths, all from
+       12 ``s_axi_araddr`` inputs to 3 read data registers; the bad case
+       (``rst_n``) fails
+     - +159.6
+     - not read
+     - not read
+     - not read
+     - not read
+     - 53,118
+     - clock-drivers.rst; excerpt ``tap-paths-drivers.txt``
+   * - ``drc-m1d-seed4``
+     - revision 1 of ``d3eeb02`` (final DEF ``4ea2ed14``)
+     - ``--only drc --seed 4 -j 7``: PASS; with the whole run's draw, 6 of
+       the 7 windows that the changed wires cross read (31,23 not read)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 53,118
+     - clock-drivers.rst; excerpt ``drc-m1d-seed4.txt``

@@ -28,46 +28,46 @@ resolver_1g2,bench_two_level_per_kcycle,998
 resolver_1g2,bench_two_level_writes_per_kcycle,875
 resolver_1g2,bench_update_slots_per_kcycle,125
 resolver_1g2,bench_walkers,16
-resolver_1g2,cell_area_um2,9030.87
+resolver_1g2,cell_area_um2,9027.73
 resolver_1g2,core_area_um2,153368
 resolver_1g2,die_area_um2,157716
 resolver_1g2,excepted_endpoints,0
 resolver_1g2,exceptions,1
-resolver_1g2,hold_slack_ns,0.010208
+resolver_1g2,hold_slack_ns,0.01016
 resolver_1g2,one_level_rate_pct,100
 resolver_1g2,one_level_writes_rate_pct,100
 resolver_1g2,period_ns,0.833
-resolver_1g2,power_mw,121.412
-resolver_1g2,setup_slack_ns,0.0113
+resolver_1g2,power_mw,121.425
+resolver_1g2,setup_slack_ns,0.011269
 resolver_1g2,synth_cells,38841
 resolver_1g2,timed_endpoints,59506
 resolver_1g2,two_level_rate_pct,99.8
 resolver_1g2,two_level_writes_rate_pct,100
 resolver_1g2,update_slot_use_pct,100
-resolver_1g2,wire_length_um,638954
+resolver_1g2,wire_length_um,638908
 resolver_1g2_m1,bench_one_level_per_kcycle,1000
 resolver_1g2_m1,bench_one_level_writes_per_kcycle,875
 resolver_1g2_m1,bench_two_level_per_kcycle,998
 resolver_1g2_m1,bench_two_level_writes_per_kcycle,875
 resolver_1g2_m1,bench_update_slots_per_kcycle,125
 resolver_1g2_m1,bench_walkers,16
-resolver_1g2_m1,cell_area_um2,9030.87
+resolver_1g2_m1,cell_area_um2,9027.73
 resolver_1g2_m1,core_area_um2,153368
 resolver_1g2_m1,die_area_um2,157716
 resolver_1g2_m1,excepted_endpoints,0
 resolver_1g2_m1,exceptions,1
-resolver_1g2_m1,hold_slack_ns,0.010208
+resolver_1g2_m1,hold_slack_ns,0.01016
 resolver_1g2_m1,one_level_rate_pct,100
 resolver_1g2_m1,one_level_writes_rate_pct,100
 resolver_1g2_m1,period_ns,0.833
-resolver_1g2_m1,power_mw,121.412
-resolver_1g2_m1,setup_slack_ns,0.0113
+resolver_1g2_m1,power_mw,121.425
+resolver_1g2_m1,setup_slack_ns,0.011269
 resolver_1g2_m1,synth_cells,38923
 resolver_1g2_m1,timed_endpoints,59506
 resolver_1g2_m1,two_level_rate_pct,99.8
 resolver_1g2_m1,two_level_writes_rate_pct,100
 resolver_1g2_m1,update_slot_use_pct,100
-resolver_1g2_m1,wire_length_um,639074
+resolver_1g2_m1,wire_length_um,639028
 resolver_b0,bench_one_level_per_kcycle,1000
 resolver_b0,bench_one_level_writes_per_kcycle,875
 resolver_b0,bench_two_level_per_kcycle,998
