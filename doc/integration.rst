@@ -403,11 +403,19 @@ review or a failing test, named in its commit message, and coverage is part
 of CI. The one change since, ``9342a4e``, makes ``s_axi_bvalid`` and
 ``s_axi_rvalid`` fall at the first edge at which ``s_axi_aresetn`` is sampled
 low, as the AXI specification asks, which the testbench's copy from the
-specification found. With it, and with the memories' check derate in the
-constraints, the flow of FLOWCOMMIT builds five new layouts (final DEFs A0
-``89b205ba``, B0 ``8e8169fd``, base ``e8b6bb0e``, revision 1 ``d6cee061``,
-derivative ``db91d43b``), signed off in the runs ``reset-a0`` to
-``reset-rect`` (``runs/reset-derate.rst``). They are not yet a release.
+specification found.
+
+Since release 1.4 the constraints also derate the memories' setup and hold
+checks by 10% (``ca5f4ad``), the speed grade's route stage sizes up the
+drivers of long tree nets (``d3eeb02``), and the interface and specification
+state the latency, the command bounds, the byte strobes, ``STATUS`` after
+``s_axi_aresetn`` and the other rules that the design holds, each figure
+measured by ``make doc-probes``. With these changes the flow of ``d3eeb02``
+builds five new layouts (final DEFs A0 ``89b205ba``, B0 ``8e8169fd``, base
+``cd9f853f``, revision 1 ``4ea2ed14``, derivative ``db91d43b``), signed off
+in the runs ``reset-a0``, ``reset-b0``, ``drivers-1g2``, ``drivers-m1`` and
+``reset-rect`` (``runs/reset-derate.rst`` and ``runs/clock-drivers.rst``).
+They are not yet a release.
 
 A checkout of each release commit gives these final DEFs (SHA-256):
 

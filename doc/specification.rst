@@ -106,8 +106,10 @@ is taken: its result is first offered 26 cycles after that edge and can be
 taken at the next. A one-level lookup's result is first offered 21 cycles
 after that edge, and each further level adds 5. An entry is held in the
 collector for 20 of the cycles, from issue to commit, well below its 32
-entries, so the collector does not limit throughput. The lookup queue's eight
-credits cover the five cycles from issue to the queue with three to spare.
+entries, so the collector does not limit throughput. A lookup-queue credit is taken
+at issue and returns six cycles later when a walker is free: five cycles to
+reach the queue, and one for the release to reach the ingress. At one issue a
+cycle, six of the eight credits are in use and two are spare.
 
 Resolution level
 ~~~~~~~~~~~~~~~~
