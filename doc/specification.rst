@@ -106,10 +106,10 @@ is taken: its result is first offered 26 cycles after that edge and can be
 taken at the next. A one-level lookup's result is first offered 21 cycles
 after that edge, and each further level adds 5. An entry is held in the
 collector for 20 of the cycles, from issue to commit, well below its 32
-entries, so the collector does not limit throughput. A lookup-queue credit is taken
-at issue and returns six cycles later when a walker is free: five cycles to
-reach the queue, and one for the release to reach the ingress. At one issue a
-cycle, six of the eight credits are in use and two are spare.
+entries, so the collector does not limit throughput. A lookup-queue credit
+is taken at issue and returns six cycles later when a walker is free: five
+cycles to reach the queue, and one for the release to reach the ingress. At
+one issue a cycle, six of the eight credits are in use and two are spare.
 
 Resolution level
 ~~~~~~~~~~~~~~~~
@@ -784,8 +784,8 @@ timer finds 864 paths through it on revision 1's sign-off timing at SS, all
 from 12 ``s_axi_araddr`` inputs to 3 read data registers, none to an output
 port and none from a register (``make tap-paths``, which reads the nets that
 the change lists as tapped). Sign-off therefore times every path of the tap
-again, and the worst, ``s_axi_araddr[3]`` to ``s_axi_rdata[8]``, keeps
-+153.2 ps at SS.
+again, and the worst, ``s_axi_araddr[0]`` to ``s_axi_rdata[8]``, keeps
++159.6 ps at SS (run ``drivers-m1``).
 
 Only wires and vias of M1 to M4 (V1 to V3) change. V4 and above, with the
 AXI4-Lite pins and clock trunks on M5 and the memory buses on M6 and M7,
